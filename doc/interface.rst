@@ -106,10 +106,12 @@ staged set is not a legal frame (``WIDTH`` not a multiple of 8 or outside 8 to
 256, ``HEIGHT`` odd or outside 8 to 4096). Writing 0 to ``COMMIT`` does nothing.
 A write to ``STATUS`` returns ``apb_pslverr``.
 
-``BUSY`` is 1 from a commit, or from a copy request of the compute domain, until
-the handshake is complete. ``COMMITTED`` is 1 once a commit has been accepted
+``BUSY`` is 1 from an accepted commit, or from the start of a transfer that
+serves a copy request of the compute domain, until the handshake is complete. A
+copy request that waits for the first commit does not set ``BUSY``. ``COMMITTED`` is 1 once a commit has been accepted
 since ``presetn``. ``LOADED`` is 1 when the compute domain holds a valid set, so
-that the input may start a frame.
+that the input may start a frame. It reads 0 for the first two ``pclk`` cycles
+after ``presetn``.
 
 Configuration transfer
 ----------------------
@@ -117,7 +119,8 @@ Configuration transfer
 The transfer is a four-phase handshake through two-stage synchronizers. The
 held copy of the set in the ``pclk`` domain has no reset, so a reset of either
 domain during a transfer leaves the compute domain with either the old or the
-new set, never a mix. A new set applies from the next frame that starts at the
+new set, never a mix. This relies on two ``pclk`` periods being longer than
+four ``clk`` periods, so ``pclk`` must stay below 66 MHz. A new set applies from the next frame that starts at the
 input; frames in flight keep their own descriptors.
 
 After ``rst_n`` alone the compute domain has no valid set. It requests a copy
@@ -142,7 +145,8 @@ reset          minimum length    what it does alone
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while ``rst_n`` is low and until the set is loaded,
-and APB accesses are not answered while ``presetn`` is low. Memories keep
+and an APB access while ``presetn`` is low reads 0, returns no
+``apb_pslverr`` and has no effect. Memories keep
 their contents through a reset, and nothing is read from them before it is
 written again.
 
@@ -152,7 +156,10 @@ Where requests meet
 - A commit written while a transfer is in progress returns ``apb_pslverr`` and
   has no effect, whether that transfer came from a commit or from a copy request.
 - A copy request that arrives while a commit transfer is in progress is served
-  by that transfer.
+  by that transfer. A commit and a copy request that start in the same cycle
+  make one transfer of the committed set.
+- A commit in the first cycles after ``rst_n`` can meet the copy transfer, and
+  then returns ``apb_pslverr``.
 - A frame start and a new committed set in the same cycle: the frame takes the
   set that was loaded before that cycle.
 - The two passes share the tiles in alternate slots and never meet on one

@@ -67,8 +67,9 @@ Restored block
 Output pixel
     Each pixel is covered by one, two or four blocks: one block in each
     direction where its coordinate is even or is the last column or row, two
-    where it is odd and inside the frame. The blocks that cover the pixel at
-    ``x = -1`` or ``y = -1`` are left out. With ``S`` the sum of the ``n``
+    where it is odd and inside the frame. The blocks at ``cx = 0`` and
+    ``cy = 0`` also restore values at ``x = -1`` or ``y = -1``, which are
+    dropped. With ``S`` the sum of the ``n``
     restored values, the output is ``(S + n/2) >> log2(n)``, the mean rounded
     half up. Each output pixel is thus a function of the frame alone.
 
@@ -174,7 +175,8 @@ The chain word has the weighted sum in bits 47:25, the weight sum in bits 24:10
 and the largest weight in bits 9:0. Each tile registers ``chain_in_data`` at its
 west edge and ``chain_out_data`` at its east edge, and adds its lane sum in
 exactly one cycle between them: the weighted and weight sums add and the largest
-weight is the larger of the two. The column bus is registered the same way, so a
+weight is the larger of the two. A block gives nine words, one for each
+``p``, and the weight sum and largest weight are the same in all nine. The column bus is registered the same way, so a
 tile sees every beat exactly two cycles after its west neighbour and the chain
 stays aligned with the columns. Where a slot carries no block, a tile adds zero.
 

@@ -1,0 +1,100 @@
+// APB register file for the staged frame and filter settings
+module apb_regs (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [7:0]  apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic [8:0]  staged_width,
+  output logic [12:0] staged_height,
+  output logic [3:0]  staged_shift1,
+  output logic [3:0]  staged_shift2,
+  output logic        staged_en1,
+  output logic        staged_en2,
+  output logic        commit,
+  output logic        committed,
+  input  logic        busy,
+  input  logic        loaded
+);
+
+  localparam logic [7:0] ADDR_CTRL   = 8'h00;
+  localparam logic [7:0] ADDR_FRAME  = 8'h04;
+  localparam logic [7:0] ADDR_FILTER = 8'h08;
+  localparam logic [7:0] ADDR_STATUS = 8'h0C;
+
+  logic        selected;
+  logic        access;
+  logic        write_access;
+  logic        mapped;
+  logic        commit_request;
+  logic        legal;
+  logic [31:0] read_data;
+
+  assign apb_pready = 1'b1;
+
+  // Access decode
+  // Nothing is decoded while presetn is low. A commit in reset would reload
+  // the held copy while an interrupted transfer may still be sampling it.
+  assign selected     = apb_psel && presetn;
+  assign access       = selected && apb_penable;
+  assign write_access = access && apb_pwrite;
+  assign mapped       = apb_paddr inside {ADDR_CTRL, ADDR_FRAME, ADDR_FILTER, ADDR_STATUS};
+
+  // Commit checks
+  assign legal = staged_width[2:0] == 3'd0 && staged_width >= 9'd8 && staged_width <= 9'd256 &&
+                 !staged_height[0] && staged_height >= 13'd8 && staged_height <= 13'd4096;
+
+  assign commit_request = write_access && apb_paddr == ADDR_CTRL && apb_pwdata[0];
+  assign commit         = commit_request && !busy && legal;
+
+  assign apb_pslverr = access && (!mapped ||
+                                  (apb_pwrite && apb_paddr == ADDR_STATUS) ||
+                                  (commit_request && (busy || !legal)));
+
+  // Staged set and commit flag
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      staged_width  <= 9'd256;
+      staged_height <= 13'd256;
+      staged_shift1 <= 4'd4;
+      staged_shift2 <= 4'd4;
+      staged_en1    <= 1'b1;
+      staged_en2    <= 1'b1;
+      committed     <= 1'b0;
+    end else begin
+      if (write_access && apb_paddr == ADDR_FRAME) begin
+        staged_width  <= apb_pwdata[8:0];
+        staged_height <= apb_pwdata[28:16];
+      end
+
+      if (write_access && apb_paddr == ADDR_FILTER) begin
+        staged_shift1 <= apb_pwdata[3:0];
+        staged_shift2 <= apb_pwdata[7:4];
+        staged_en1    <= apb_pwdata[8];
+        staged_en2    <= apb_pwdata[9];
+      end
+
+      if (commit)
+        committed <= 1'b1;
+    end
+  end
+
+  // Read data
+  always_comb begin
+    read_data = '0;
+    case (apb_paddr)
+      ADDR_FRAME:  read_data = {3'd0, staged_height, 7'd0, staged_width};
+      ADDR_FILTER: read_data = {22'd0, staged_en2, staged_en1, staged_shift2, staged_shift1};
+      ADDR_STATUS: read_data = {29'd0, loaded, committed, busy};
+      default:     read_data = '0;
+    endcase
+  end
+
+  assign apb_prdata = (selected && !apb_pwrite) ? read_data : '0;
+
+endmodule
