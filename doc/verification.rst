@@ -1,0 +1,204 @@
+NLM filter verification
+=======================
+
+The top-level testbench ``nlm_top_tb`` (``tb/nlm_top_tb.sv``) drives ``nlm_top``
+through its ports only and checks every output beat against vectors from the
+reference model. It was written from the *NLM speckle filter specification* and
+the *NLM filter interface*, not from the RTL. The same bench runs on the RTL, on
+gate-level netlists and on mutants, so it overrides no parameter, reads no
+internal signal and writes no file.
+
+How the bench works
+-------------------
+
+Each run loads one or more case files from ``tests/cases/``. These are written by
+``model/make_cases.py``: a frame count, then for each frame a descriptor word
+(size, shifts and enables), the input beats and the expected output beats.
+
+``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 20 ns, started
+3.3 ns late so that the two clocks never share an edge. Both resets are asserted
+after time zero and held longer than their minimum, because a gate-level run
+starts from random or all-ones state. No output is judged before that reset.
+
+The source sends frames as AXI4-Stream beats, holding an offered beat until it
+is taken. It can leave random gaps, send stray beats between frames and set
+``tuser`` and ``tlast`` at random inside a frame. Before the ``tuser`` beat of a
+frame, the bench commits that frame's set over APB and waits for ``BUSY`` to
+fall. It commits only after the ``tuser`` beat of the frame before has been
+taken, so every frame's descriptor is the set loaded before its first beat. A
+frame becomes expected at the output when its ``tuser`` beat is taken.
+
+The sink keeps ``m_axis_tready`` high, or stalls for short random spells, or
+stalls for a set number of cycles once a given number of beats has left. These
+checks apply in every run:
+
+- Every output beat equals the expected word. ``m_axis_tuser`` is set on the
+  first beat of each frame only, and ``m_axis_tlast`` on the last beat of each
+  row only.
+- While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat stays the
+  same and ``m_axis_tvalid`` does not fall.
+- ``m_axis_tvalid`` is never high with no frame in flight.
+- While ``rst_n`` is low, ``m_axis_tvalid`` and ``s_axis_tready`` are low, and
+  ``s_axis_tready`` stays low for at least four cycles after the release.
+- ``apb_pready`` is 1 in every access.
+- Every frame sent has left in full when the run ends.
+
+A run prints one ``CHECK`` line for each group of checks and ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and the first error. A watchdog on the
+cycle count ends a run that hangs with ``BENCH FAIL``.
+
+The APB task drives its signals 1 ns after the ``pclk`` edge and samples
+``apb_prdata`` and ``apb_pslverr`` at the falling edge of the access phase. In
+Verilator a task's drive at a clock edge can reach the design at that same edge,
+so the offset is needed. The source and sink run in ``always`` blocks and drive
+at the edge.
+
+Runs
+----
+
+The runs below are the bench's plusargs entries. The sign-off tool adds
+``+period_ns`` to each. Together they take about 300,000 ``clk`` cycles, and
+under 3 s with Verilator on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - plusargs
+     - what it covers and checks
+     - review finding
+   * - ``+test=workload``
+     - One 64x32 frame with the source always valid and the sink always ready, bit-exact. Prints ``FIGURE mpixels_per_s``, measured over output rows 8 to 23 (16 whole rows, in steady state), and ``FIGURE cycles`` for the whole run.
+     - DR1
+   * - ``+test=basic +seed=1``
+     - 16x8, bit-exact with random input gaps, then again with short output stalls.
+     - DR1
+   * - ``+test=blocks +seed=2``
+     - 32x16, back-to-back blocks of both passes, as above.
+     - DR1
+   * - ``+test=wide +seed=3``
+     - 256x8 at full width (row order, ``tlast`` on every row and ``tuser`` on the first beat only), as above.
+     - DR2
+   * - ``+test=pass2_off +seed=4``
+     - 32x12 with pass two off, then 16x8 with pass one off, as above.
+     - DR2
+   * - ``+test=black +seed=5``
+     - 32x12 with black regions (reciprocal of 0), as above.
+     - DR9
+   * - ``+test=flat +seed=6``
+     - 16x8 constant and 16x8 zero frames, as above.
+     - DR9
+   * - ``+test=stalls +seed=7``
+     - Four 32x16 frames back to back with random output stalls and two stalls of 1000 cycles, bit-exact. The input must be held for at least 100 cycles in a row during a long stall.
+     - DR3
+   * - ``+test=frames +seed=8``
+     - The seven frames of the ``frames`` case (256x8, 8x8, 256x8, 8x10, 16x8, 24x10, 8x8) back to back with a new set committed between frames, then the same frames in reverse order with a 3000-cycle output stall after the fourth beat. At least three frames must be in flight at once during the stall. The time from the first ``tuser`` to the last beat is printed for information.
+     - DR4, four live descriptors
+   * - ``+test=resets +seed=9``
+     - Each reset alone in mid-traffic, both together, a reset in every cycle of a configuration transfer, and accesses in the first cycle after each reset (see below).
+     - DR6
+   * - ``+test=apb``
+     - Register map, reset values, reserved bits, ``apb_pslverr`` cases, ``BUSY``, ``COMMITTED`` and ``LOADED``, and the input closed until the first commit (see below).
+     - commit while busy, input closed before the first commit
+   * - ``+test=input +seed=10``
+     - Stray beats (with random ``tlast``) before the first commit and between frames, ``tuser`` and ``tlast`` at random inside frames, random gaps and output stalls, three frames bit-exact.
+     - input format
+
+Resets
+~~~~~~
+
+Every reset in this run is held for exactly its minimum length: 4 ``clk`` cycles
+for ``rst_n`` and 4 ``pclk`` cycles for ``presetn``. It is asserted between clock
+edges.
+
+``rst_n`` alone is asserted after 20 beats of the first of two frames have
+left. The frames in flight must not reappear. A fresh frame is offered from the
+cycle of the reset, must wait for the copy of the set, and must then pass
+bit-exact. ``FRAME``, ``FILTER`` and ``STATUS`` are unchanged afterwards.
+
+``presetn`` alone is asserted at the same point. The two frames must finish
+bit-exact, the first access after the release (a read of ``FRAME``, set up in
+the first ``pclk`` cycle) returns the reset value, and ``STATUS`` reads
+``LOADED`` only. A frame sent without a new commit must use the kept set. A
+write in the first cycle after a second ``presetn`` must read back.
+
+``rst_n`` is then asserted with nothing committed since ``presetn``. The input
+must stay closed for 1500 cycles, and ``STATUS`` must read 0. A commit, which
+must be accepted, then opens the input for a bit-exact frame.
+
+Both resets together in mid-traffic drop the frames, reset the registers and
+close the input until a commit. The first APB access, a write in the first
+``pclk`` cycle after ``presetn`` ends, must take effect.
+
+For the transfer sweeps, two sets are used. Set A is 8x10 with both passes off,
+and set B is the ``basic`` frame (16x8, both passes on). The input is always the
+``basic`` frame followed by eight stray beats. With A the output is the first ten
+input beats unchanged, one beat to a row. With B it is the expected ``basic``
+output. Any mix of the two sets gives a different size or different data. The
+bench first measures the length of one transfer with back-to-back ``STATUS``
+reads. It then commits the set that is not loaded and asserts ``rst_n`` 0, 1, 2
+... ``clk`` cycles after the commit, over the whole transfer and three cycles
+beyond, and then does the same with ``presetn`` in steps of one ``pclk`` cycle.
+After every step the output must be exactly A or B.
+
+APB
+~~~
+
+The register checks run while the source offers a frame from the first cycle
+after power-on reset. No beat may be taken until the first commit.
+
+- Reset values: ``CTRL`` 0, ``FRAME`` 0x01000100, ``FILTER`` 0x344 and ``STATUS`` 0.
+- Addresses outside the map (0x10, 0x14, 0x40, 0x44, 0x80, 0x84, 0xC8, 0xFC, and
+  the unaligned 0x01 and 0x06) give ``apb_pslverr`` and read 0. Writes to
+  unmapped addresses, including aliases of the registers in the upper address
+  bits, change nothing.
+- ``FRAME`` and ``FILTER`` read back as written, with reserved bits 0. A write
+  to ``STATUS`` gives ``apb_pslverr``. Writing 0 to ``COMMIT`` does nothing.
+- Commits of illegal sizes (``WIDTH`` 0, 4, 12, 255, 257, 264, 511, ``HEIGHT``
+  0, 6, 7, 9, 4095, 4097, 4098, 8191) give ``apb_pslverr`` and leave ``STATUS``
+  at 0. After a legal set is loaded, an illegal commit leaves that set in use.
+- Right after the first commit ``STATUS`` shows ``BUSY`` and ``COMMITTED``, and
+  then ``COMMITTED`` and ``LOADED``. The corner sizes 8x8, 256x8, 8x4096 and
+  256x4096 commit without error.
+- A commit 80 ns after another, with a different ``FILTER`` written in between,
+  gives ``apb_pslverr``. The first set must apply (both passes off, so the
+  output equals the input), while ``FILTER`` reads the second value.
+- After ``rst_n`` alone, ``BUSY`` must be seen during the copy, and a commit
+  written then gives ``apb_pslverr`` and has no effect.
+- ``presetn`` alone resets the registers and ``COMMITTED`` and keeps the loaded
+  set.
+
+Where the documents are open
+----------------------------
+
+The bench checks only what the documents state. In these places it makes the
+reading given here.
+
+- A copy request after ``rst_n`` that waits for the first commit does not show
+  ``BUSY``, and a commit written meanwhile is accepted. Otherwise the request
+  would block the very commit that it waits for.
+- ``LOADED`` is read through a synchronizer, so after ``presetn`` the bench
+  allows up to four ``STATUS`` reads for it to return to 1.
+- An APB access whose setup phase lies in the first ``pclk`` cycle after
+  ``presetn`` rises must be answered normally.
+- An unaligned address is an address not in the register map, so it gives
+  ``apb_pslverr``.
+- After ``rst_n`` alone in a transfer, both the old and the new set are
+  accepted, although the compute domain can only copy the new one.
+- When a descriptor entry is freed is not stated, so the bench does not bound
+  the number of frames in flight from above.
+
+Running the bench
+-----------------
+
+``tb/run_bench.sh`` builds the bench with the RTL, the SRAM models (with
+``FUNCTIONAL`` defined) and the clock-gate cell model, and runs every run from
+the project root. It prints one line per run with its cycle count, run time and
+figures, and exits non-zero if any run fails. Names given as arguments select
+runs (``tb/run_bench.sh apb resets``). ``BENCH_DUT`` can replace the list of
+design files. The build and the logs go to ``build/bench/``.
+
+A bench that cannot fail proves nothing, so it was seen to fail on a copy of the
+case files with one expected word changed, on a truncated case file and on a
+missing one. It was also run against a behavioural model of ``nlm_top`` with 14
+deliberate faults, each of which at least one run caught.

@@ -1,0 +1,1340 @@
+// Self-checking top-level testbench of nlm_top
+`timescale 1ns / 1ps
+
+module nlm_top_tb;
+
+  localparam logic [7:0] CTRL_ADDR   = 8'h00;
+  localparam logic [7:0] FRAME_ADDR  = 8'h04;
+  localparam logic [7:0] FILTER_ADDR = 8'h08;
+  localparam logic [7:0] STATUS_ADDR = 8'h0C;
+
+  localparam logic [31:0] FRAME_RESET  = 32'h0100_0100;
+  localparam logic [31:0] FILTER_RESET = 32'h0000_0344;
+  localparam logic [31:0] FRAME_MASK   = 32'h1FFF_01FF;
+  localparam logic [31:0] FILTER_MASK  = 32'h0000_03FF;
+
+  localparam int BUSY      = 0;
+  localparam int COMMITTED = 1;
+  localparam int LOADED    = 2;
+
+  localparam int FILE_WORDS = 1 << 17;
+  localparam logic [63:0] UNUSED_WORD = 64'hC0DE_0BAD_5EED_F00D;
+  localparam int ERROR_LIMIT = 30;
+
+  // Clocks and resets
+
+  real period_ns = 7.518;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk is started 3.3 ns late so that its edges never line up with clk
+  initial begin
+    #3.3;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // Design under test
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [7:0]  apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic [63:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tuser = 1'b0;
+
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+
+  logic [4:0]  scan_out;
+
+  nlm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (5'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Vectors
+
+  class frame_vector;
+    string name;
+    int width;
+    int height;
+    int shift1;
+    int shift2;
+    bit enable1;
+    bit enable2;
+    logic [63:0] input_beats[];
+    logic [63:0] output_beats[];
+
+    function int beats();
+      return width * height / 8;
+    endfunction
+
+    function int row_beats();
+      return width / 8;
+    endfunction
+
+    function logic [31:0] frame_word();
+      return {3'b0, 13'(height), 7'b0, 9'(width)};
+    endfunction
+
+    function logic [31:0] filter_word();
+      return {22'b0, enable2, enable1, 4'(shift2), 4'(shift1)};
+    endfunction
+
+    function logic [63:0] set_key();
+      return {frame_word(), filter_word()};
+    endfunction
+
+    function string describe();
+      return $sformatf("%s (%0dx%0d shift %0d/%0d enable %0d/%0d)", name, width, height,
+                       shift1, shift2, enable1, enable2);
+    endfunction
+  endclass
+
+  class case_vectors;
+    string name;
+    frame_vector frames[$];
+  endclass
+
+  logic [63:0] file_words [FILE_WORDS];
+
+  // Run state and reporting
+
+  string  test_name = "";
+  longint cycle = 0;
+  longint watchdog_limit = 50000;
+  int     error_count = 0;
+  string  first_error = "";
+  bit     finished = 1'b0;
+  string  group_name = "";
+  int     group_errors = 0;
+  bit     armed = 1'b0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void error(string message);
+    if (finished) return;
+    error_count++;
+    if (first_error == "") first_error = message;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) forever @(posedge clk);
+    finished = 1'b1;
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  task automatic fatal(string message);
+    error(message);
+    finish_run();
+  endtask
+
+  task automatic group_begin(string name);
+    group_name = name;
+    group_errors = error_count;
+  endtask
+
+  task automatic group_end(string detail = "");
+    if (detail != "") detail = {detail, ", "};
+    if (error_count == group_errors)
+      $display("CHECK %s: pass (%scycle %0d)", group_name, detail, cycle);
+    else
+      $display("CHECK %s: FAIL (%0d errors, cycle %0d)", group_name, error_count - group_errors,
+               cycle);
+  endtask
+
+  always @(posedge clk) begin
+    if (!finished && cycle >= watchdog_limit) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles, %s", test_name, cycle,
+                      progress()));
+      finished = 1'b1;
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+    if (!finished && error_count >= ERROR_LIMIT) finish_run();
+  end
+
+  // Random numbers
+
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random_word() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic logic [63:0] random_beat();
+    return {random_word(), random_word()};
+  endfunction
+
+  // Case files
+
+  task automatic load_case(input string name, output case_vectors result);
+    string path;
+    int fd;
+    longint frame_count;
+    int position;
+
+    result = new;
+    result.name = name;
+    path = {"tests/cases/", name, ".hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) fatal({"case file ", path, " is missing"});
+    $fclose(fd);
+
+    foreach (file_words[i]) file_words[i] = UNUSED_WORD;
+    $readmemh(path, file_words);
+
+    frame_count = longint'(file_words[0]);
+    if (frame_count < 1 || frame_count > 64)
+      fatal($sformatf("%s: frame count %0d out of range", path, frame_count));
+    position = 1;
+    for (int f = 0; f < frame_count; f++) begin
+      frame_vector frame = new;
+      logic [63:0] descriptor = file_words[position];
+      position++;
+      frame.name    = $sformatf("%s[%0d]", name, f);
+      frame.width   = int'(descriptor[15:0]);
+      frame.height  = int'(descriptor[31:16]);
+      frame.shift1  = int'(descriptor[35:32]);
+      frame.shift2  = int'(descriptor[39:36]);
+      frame.enable1 = descriptor[40];
+      frame.enable2 = descriptor[41];
+      if (frame.width < 8 || frame.width > 256 || frame.width % 8 != 0 ||
+          frame.height < 8 || frame.height > 4096 || frame.height % 2 != 0)
+        fatal($sformatf("%s: frame %0d has an illegal size %0dx%0d", path, f,
+                        frame.width, frame.height));
+      if (position + 2 * frame.beats() >= FILE_WORDS)
+        fatal($sformatf("%s: file too long for the bench", path));
+      frame.input_beats = new[frame.beats()];
+      frame.output_beats = new[frame.beats()];
+      foreach (frame.input_beats[b]) frame.input_beats[b] = file_words[position + b];
+      position += frame.beats();
+      foreach (frame.output_beats[b]) frame.output_beats[b] = file_words[position + b];
+      position += frame.beats();
+      result.frames.push_back(frame);
+    end
+    if (file_words[position - 1] === UNUSED_WORD)
+      fatal($sformatf("%s: file ends before its last frame", path));
+    if (file_words[position] !== UNUSED_WORD)
+      fatal($sformatf("%s: words follow the last frame", path));
+  endtask
+
+  // Same pixels and size as the given frame, both passes off, so the output
+  // must equal the input
+  function automatic frame_vector identity_of(frame_vector source, int width, int height);
+    frame_vector frame = new;
+    frame.name = $sformatf("identity %0dx%0d", width, height);
+    frame.width = width;
+    frame.height = height;
+    frame.shift1 = (source.shift1 + 5) % 16;
+    frame.shift2 = (source.shift2 + 9) % 16;
+    frame.enable1 = 1'b0;
+    frame.enable2 = 1'b0;
+    frame.input_beats = new[frame.beats()];
+    foreach (frame.input_beats[b])
+      frame.input_beats[b] = b < source.beats() ? source.input_beats[b] : random_beat();
+    frame.output_beats = frame.input_beats;
+    return frame;
+  endfunction
+
+  // Input stream
+
+  class input_job;
+    frame_vector frame;
+    bit capture;
+    bit gate_open;
+    int first_beat = -1;
+    int gap_percent;
+    logic [63:0] data[$];
+    bit user[$];
+    bit last[$];
+  endclass
+
+  input_job source_queue[$];
+  input_job source_job;
+  int       source_position = 0;
+  bit       source_withdraw = 1'b0;
+  int       frames_entered = 0;
+  longint   input_beats_taken = 0;
+  bit       input_must_stay_closed = 1'b0;
+  int       blocked_run = 0;
+  int       blocked_run_max = 0;
+  int       live_frames_max = 0;
+
+  function automatic input_job make_job(frame_vector frame, int gap_percent, int stray_before,
+                                        bit scramble_marks, int stray_after);
+    input_job job = new;
+    job.frame = frame;
+    job.gap_percent = gap_percent;
+    for (int i = 0; i < stray_before; i++) begin
+      job.data.push_back(random_beat());
+      job.user.push_back(1'b0);
+      job.last.push_back(chance(50));
+    end
+    if (frame != null) begin
+      job.first_beat = job.data.size();
+      for (int b = 0; b < frame.beats(); b++) begin
+        bit row_end = (b % frame.row_beats()) == frame.row_beats() - 1;
+        bit user = b == 0;
+        bit last = row_end;
+        // Marks inside a frame must be ignored: tuser on the second and the
+        // last beat, the first row end without tlast, others at random.
+        if (scramble_marks && b != 0) begin
+          user = chance(10) || b == 1 || b == frame.beats() - 1;
+          last = b < frame.row_beats() ? !row_end : chance(40);
+        end
+        job.data.push_back(frame.input_beats[b]);
+        job.user.push_back(user);
+        job.last.push_back(last);
+      end
+    end
+    for (int i = 0; i < stray_after; i++) begin
+      job.data.push_back(random_beat());
+      job.user.push_back(1'b0);
+      job.last.push_back(chance(50));
+    end
+    return job;
+  endfunction
+
+  function automatic bit source_idle();
+    if (source_job != null) return 1'b0;
+    return source_queue.size() == 0;
+  endfunction
+
+  // Also withdraws a beat that is on offer, so that the next job never starts
+  // with a stale beat of the dropped one.
+  function automatic void source_flush();
+    source_queue.delete();
+    source_job = null;
+    source_withdraw = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : source
+    bit taken;
+    taken = s_axis_tvalid && s_axis_tready;
+
+    if (taken) begin
+      input_beats_taken++;
+      if (input_must_stay_closed)
+        error("an input beat was taken although no set has been committed");
+      if (source_job != null) begin
+        if (source_position == source_job.first_beat) frame_entered(source_job);
+        source_position++;
+        if (source_position >= source_job.data.size()) source_job = null;
+      end
+    end
+
+    if (s_axis_tvalid && !s_axis_tready) blocked_run++;
+    else blocked_run = 0;
+    if (long_stall_left > 0 && blocked_run > blocked_run_max) blocked_run_max = blocked_run;
+
+    // Handle tests stand alone in their own if: Verilator 5.046 misjudges a
+    // null test joined to a signal with && or ||.
+    if (source_job == null) begin
+      if (source_queue.size() != 0) begin
+        source_job = source_queue.pop_front();
+        source_position = 0;
+      end
+    end
+
+    if (source_withdraw) begin
+      source_withdraw = 1'b0;
+      s_axis_tvalid <= 1'b0;
+    end else if (source_job == null) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (s_axis_tvalid && !taken) begin
+      // hold the offered beat until it is taken
+    end else if (source_position == source_job.first_beat && !source_job.gate_open) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (source_job.gap_percent != 0 && chance(source_job.gap_percent)) begin
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata  <= source_job.data[source_position];
+      s_axis_tuser  <= source_job.user[source_position];
+      s_axis_tlast  <= source_job.last[source_position];
+    end
+  end
+
+  // Output stream
+
+  frame_vector expected_queue[$];
+  int          expected_beat = 0;
+  int          frames_done = 0;
+  longint      output_beats_total = 0;
+  longint      last_output_cycle = 0;
+  longint      entry_cycles[$];
+  longint      row_start_cycles[$];
+  bit          capture_mode = 1'b0;
+  logic [63:0] captured_data[$];
+  bit          captured_user[$];
+  bit          captured_last[$];
+  longint      capture_last_cycle = 0;
+
+  int          stall_percent = 0;
+  int          stall_max = 1;
+  int          stall_left = 0;
+  longint      long_stall_at[$];
+  int          long_stall_cycles[$];
+  int          long_stall_left = 0;
+
+  bit          hold_pending = 1'b0;
+  logic [63:0] held_data;
+  bit          held_last;
+  bit          held_user;
+  bit          idle_valid_reported = 1'b0;
+  int          edges_since_release = 100;
+
+  function automatic void frame_entered(input_job job);
+    frames_entered++;
+    entry_cycles.push_back(cycle);
+    if (job.frame == null) return;
+    if (job.capture) return;
+    expected_queue.push_back(job.frame);
+    if (expected_queue.size() > live_frames_max) live_frames_max = expected_queue.size();
+  endfunction
+
+  function automatic string progress();
+    string text;
+    text = $sformatf("%0d frames and %0d beats taken, %0d beats out, last at cycle %0d",
+                     frames_entered, input_beats_taken, output_beats_total, last_output_cycle);
+    if (expected_queue.size() != 0)
+      text = {text, $sformatf(", %0d frames expected, waiting for %s beat %0d of %0d",
+                              expected_queue.size(), expected_queue[0].name, expected_beat,
+                              expected_queue[0].beats())};
+    return text;
+  endfunction
+
+  function automatic void sink_flush();
+    expected_queue.delete();
+    expected_beat = 0;
+  endfunction
+
+  function automatic void take_output_beat();
+    frame_vector frame;
+    int row;
+    int column;
+    bit want_last;
+
+    output_beats_total++;
+    last_output_cycle = cycle;
+    if (capture_mode) begin
+      captured_data.push_back(m_axis_tdata);
+      captured_user.push_back(m_axis_tuser);
+      captured_last.push_back(m_axis_tlast);
+      capture_last_cycle = cycle;
+      return;
+    end
+    if (expected_queue.size() == 0) begin
+      error($sformatf("output beat %h with no frame in flight", m_axis_tdata));
+      return;
+    end
+
+    frame = expected_queue[0];
+    row = expected_beat / frame.row_beats();
+    column = expected_beat % frame.row_beats();
+    want_last = column == frame.row_beats() - 1;
+    if (column == 0) row_start_cycles.push_back(cycle);
+    if (m_axis_tdata !== frame.output_beats[expected_beat])
+      error($sformatf("%s row %0d columns %0d-%0d: got %h, expected %h", frame.name, row,
+                      8 * column, 8 * column + 7, m_axis_tdata,
+                      frame.output_beats[expected_beat]));
+    if (m_axis_tuser !== (expected_beat == 0))
+      error($sformatf("%s row %0d beat %0d: m_axis_tuser is %b", frame.name, row, column,
+                      m_axis_tuser));
+    if (m_axis_tlast !== want_last)
+      error($sformatf("%s row %0d beat %0d: m_axis_tlast is %b", frame.name, row, column,
+                      m_axis_tlast));
+
+    expected_beat++;
+    if (expected_beat == frame.beats()) begin
+      void'(expected_queue.pop_front());
+      expected_beat = 0;
+      frames_done++;
+    end
+  endfunction
+
+  always @(posedge clk) begin : sink
+    if (armed && !finished) begin
+      if (!rst_n) begin
+        if (m_axis_tvalid !== 1'b0) error("m_axis_tvalid is not low while rst_n is low");
+        if (s_axis_tready !== 1'b0) error("s_axis_tready is not low while rst_n is low");
+        edges_since_release = 0;
+      end else begin
+        edges_since_release++;
+        if (edges_since_release <= 4 && s_axis_tready !== 1'b0)
+          error($sformatf("s_axis_tready is high %0d cycles after rst_n was released",
+                          edges_since_release));
+        if (hold_pending && m_axis_tvalid !== 1'b1)
+          error("m_axis_tvalid fell without a transfer");
+        else if (hold_pending && (m_axis_tdata !== held_data || m_axis_tlast !== held_last ||
+                                  m_axis_tuser !== held_user))
+          error("the output beat changed while m_axis_tready was low");
+        if (m_axis_tvalid === 1'b1 && !capture_mode && expected_queue.size() == 0) begin
+          if (!idle_valid_reported)
+            error("m_axis_tvalid is high with no frame in flight");
+          idle_valid_reported = 1'b1;
+        end else begin
+          idle_valid_reported = 1'b0;
+        end
+        if (m_axis_tvalid === 1'b1 && m_axis_tready) take_output_beat();
+      end
+      hold_pending = rst_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
+      held_data = m_axis_tdata;
+      held_last = m_axis_tlast;
+      held_user = m_axis_tuser;
+    end
+
+    if (long_stall_left == 0 && long_stall_at.size() != 0 &&
+        output_beats_total >= long_stall_at[0]) begin
+      void'(long_stall_at.pop_front());
+      long_stall_left = long_stall_cycles.pop_front();
+    end
+    if (long_stall_left > 0) begin
+      long_stall_left--;
+      m_axis_tready <= 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      m_axis_tready <= 1'b0;
+    end else if (stall_percent != 0 && chance(stall_percent)) begin
+      stall_left = random_range(1, stall_max) - 1;
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
+  end
+
+  // APB
+
+  realtime apb_free_time = -1.0;
+  logic [63:0] loaded_key = '0;
+  bit          loaded_valid = 1'b0;
+
+  // A drive from a task right at a clock edge can reach the design at that
+  // same edge in this simulator, so the task drives 1 ns after the edge and
+  // samples at the falling edge of the access phase.
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    if ($realtime != apb_free_time) begin
+      @(posedge pclk);
+      #1.0;
+    end
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(posedge pclk);
+    #1.0 apb_penable = 1'b1;
+    @(negedge pclk);
+    if (apb_pready !== 1'b1)
+      error($sformatf("apb_pready is %b at address %h", apb_pready, address));
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_free_time = $realtime;
+  endtask
+
+  task automatic apb_write(input logic [7:0] address, input logic [31:0] data,
+                           input bit want_error, input string label);
+    logic [31:0] unused;
+    bit slverr;
+    apb_access(1'b1, address, data, unused, slverr);
+    if (slverr !== want_error)
+      error($sformatf("%s: write %h to %h gave apb_pslverr %b", label, data, address, slverr));
+  endtask
+
+  task automatic apb_read(input logic [7:0] address, output logic [31:0] data,
+                          input bit want_error, input string label);
+    bit slverr;
+    apb_access(1'b0, address, 32'h0, data, slverr);
+    if (slverr !== want_error)
+      error($sformatf("%s: read of %h gave apb_pslverr %b", label, address, slverr));
+  endtask
+
+  task automatic apb_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input string label, input bit want_error = 1'b0);
+    logic [31:0] data;
+    apb_read(address, data, want_error, label);
+    if (data !== expected)
+      error($sformatf("%s: address %h reads %h, expected %h", label, address, data, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(STATUS_ADDR, status, 1'b0, "STATUS read");
+  endtask
+
+  task automatic wait_not_busy(input string label);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_status(status);
+      if (!status[BUSY]) return;
+    end
+    fatal({label, ": STATUS.BUSY stays high"});
+  endtask
+
+  task automatic wait_loaded(input string label);
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_status(status);
+      if (!status[BUSY] && status[LOADED]) return;
+    end
+    fatal($sformatf("%s: set not loaded, STATUS %h", label, status));
+  endtask
+
+  task automatic commit_set(input frame_vector frame, input string label);
+    wait_not_busy(label);
+    apb_write(FRAME_ADDR, frame.frame_word(), 1'b0, label);
+    apb_write(FILTER_ADDR, frame.filter_word(), 1'b0, label);
+    apb_write(CTRL_ADDR, 32'h1, 1'b0, {label, " commit"});
+    wait_loaded(label);
+    loaded_key = frame.set_key();
+    loaded_valid = 1'b1;
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    // Assert both resets as real edges after time zero, so that a gate-level
+    // netlist starting from random or all-ones state is cleared as well.
+    #1.3;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (3) @(posedge clk);
+    armed = 1'b1;
+    repeat (6) @(posedge pclk);
+    #5.1 presetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.4) rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Asserted 0.4 of a cycle after an edge, held exactly the minimum length
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    #(period_ns * 0.4);
+    assert_rst_n();
+    #(period_ns * 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic void assert_rst_n();
+    rst_n = 1'b0;
+    source_flush();
+    sink_flush();
+    loaded_valid = 1'b0;
+  endfunction
+
+  task automatic pulse_presetn();
+    @(posedge pclk);
+    #6.1 presetn = 1'b0;
+    #80.0 presetn = 1'b1;
+  endtask
+
+  // Waits
+
+  task automatic wait_drained(input string label, input int max_cycles);
+    int waited = 0;
+    while (!source_idle() || expected_queue.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > max_cycles) begin
+        error($sformatf("%s: not finished after %0d cycles, %s", label, max_cycles, progress()));
+        recover();
+        return;
+      end
+    end
+  endtask
+
+  // After a hang, drop the bench's frames and reset the compute domain so that
+  // the later checks of the run still say something.
+  task automatic recover();
+    capture_mode = 1'b0;
+    long_stall_at.delete();
+    long_stall_cycles.delete();
+    long_stall_left = 0;
+    pulse_rst_n();
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic wait_entered(input int count, input string label, input int max_cycles);
+    int waited = 0;
+    while (frames_entered < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > max_cycles)
+        fatal($sformatf("%s: frame %0d not taken at the input after %0d cycles", label, count,
+                        max_cycles));
+    end
+  endtask
+
+  task automatic wait_output_beats(input longint count, input string label);
+    int waited = 0;
+    while (output_beats_total < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) fatal({label, ": output does not start"});
+    end
+  endtask
+
+  // Frames
+
+  // Sends the frames in order. A frame's set is committed after the tuser beat
+  // of the frame before it was taken and before its own tuser beat is offered.
+  task automatic start_frames(input frame_vector frames[$], input int gap_percent,
+                              input bit stray, input bit scramble_marks, input string label,
+                              output input_job jobs[$]);
+    jobs.delete();
+    foreach (frames[k]) begin
+      input_job job = make_job(frames[k], gap_percent, stray ? random_range(1, 6) : 0,
+                               scramble_marks, 0);
+      jobs.push_back(job);
+      source_queue.push_back(job);
+    end
+  endtask
+
+  task automatic open_frames(input frame_vector frames[$], input input_job jobs[$],
+                             input string label);
+    int entered_base = frames_entered;
+    foreach (frames[k]) begin
+      if (k > 0) wait_entered(entered_base + k, label, 200000);
+      if (!loaded_valid || loaded_key != frames[k].set_key()) commit_set(frames[k], label);
+      jobs[k].gate_open = 1'b1;
+    end
+  endtask
+
+  task automatic run_frames(input frame_vector frames[$], input int gap_percent, input bit stray,
+                            input bit scramble_marks, input string label);
+    input_job jobs[$];
+    start_frames(frames, gap_percent, stray, scramble_marks, label, jobs);
+    open_frames(frames, jobs, label);
+    wait_drained(label, 400000);
+  endtask
+
+  function automatic void sink_always_ready();
+    stall_percent = 0;
+    stall_left = 0;
+  endfunction
+
+  function automatic void sink_short_stalls(int percent, int longest);
+    stall_percent = percent;
+    stall_max = longest;
+  endfunction
+
+  // Set identification: the input is the basic frame followed by stray beats,
+  // and the output must be exactly one of the two candidates.
+
+  task automatic identify_set(input frame_vector candidates[2], input string label,
+                              output int which);
+    int waited = 0;
+    which = -1;
+    while (captured_data.size() == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        error({label, ": no output"});
+        capture_mode = 1'b0;
+        return;
+      end
+    end
+    while (cycle - capture_last_cycle < 600) @(posedge clk);
+    capture_mode = 1'b0;
+
+    for (int c = 0; c < 2; c++) begin
+      frame_vector frame = candidates[c];
+      bit same = captured_data.size() == frame.beats();
+      for (int b = 0; same && b < frame.beats(); b++)
+        same = captured_data[b] === frame.output_beats[b] &&
+               captured_user[b] === (b == 0) &&
+               captured_last[b] === ((b % frame.row_beats()) == frame.row_beats() - 1);
+      if (same) which = c;
+    end
+    if (which < 0)
+      error($sformatf("%s: output of %0d beats matches neither %s nor %s", label,
+                      captured_data.size(), candidates[0].describe(), candidates[1].describe()));
+  endtask
+
+  function automatic void capture_begin();
+    captured_data.delete();
+    captured_user.delete();
+    captured_last.delete();
+    capture_last_cycle = cycle;
+    capture_mode = 1'b1;
+  endfunction
+
+  // Runs
+
+  task automatic test_workload();
+    case_vectors workload;
+    frame_vector frame;
+    longint cycles;
+    real rate;
+    int first_row;
+    int rows;
+
+    load_case("workload", workload);
+    frame = workload.frames[0];
+    watchdog_limit = 40000;
+    power_on();
+    sink_always_ready();
+    row_start_cycles.delete();
+
+    group_begin("workload bit-exact, sink always ready, source always valid");
+    run_frames(workload.frames, 0, 1'b0, 1'b0, "workload");
+    group_end(frame.describe());
+
+    // Rows leave in pairs, so an even number of whole rows is timed from the
+    // first beat of one row to the first beat of the row after the last.
+    first_row = frame.height / 4;
+    rows = frame.height / 2;
+    group_begin("workload throughput measured over whole rows");
+    if (row_start_cycles.size() != frame.height)
+      fatal($sformatf("%0d row starts seen, expected %0d", row_start_cycles.size(), frame.height));
+    cycles = row_start_cycles[first_row + rows] - row_start_cycles[first_row];
+    rate = real'(rows * frame.width) / (real'(cycles) * period_ns) * 1000.0;
+    group_end($sformatf("rows %0d to %0d, %0d pixels in %0d cycles", first_row,
+                        first_row + rows - 1, rows * frame.width, cycles));
+    $display("FIGURE mpixels_per_s %0.2f", rate);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_case(input string name);
+    case_vectors vectors;
+    load_case(name, vectors);
+    watchdog_limit = 40000;
+    foreach (vectors.frames[k]) watchdog_limit += 2 * 12 * vectors.frames[k].beats() * 8;
+    power_on();
+
+    group_begin($sformatf("%s bit-exact, random input gaps, sink always ready", name));
+    sink_always_ready();
+    run_frames(vectors.frames, 25, 1'b0, 1'b0, name);
+    group_end($sformatf("%0d frames", vectors.frames.size()));
+
+    group_begin($sformatf("%s bit-exact, random input gaps, short output stalls", name));
+    sink_short_stalls(12, 6);
+    run_frames(vectors.frames, 25, 1'b0, 1'b0, name);
+    group_end($sformatf("%0d frames", vectors.frames.size()));
+  endtask
+
+  task automatic test_stalls();
+    case_vectors blocks;
+    frame_vector frames[$];
+    load_case("blocks", blocks);
+    repeat (4) frames.push_back(blocks.frames[0]);
+    watchdog_limit = 80000;
+    power_on();
+
+    group_begin("stalls: four frames bit-exact through long and random output stalls");
+    sink_short_stalls(20, 12);
+    long_stall_at = '{8, 2 * blocks.frames[0].beats() + 30};
+    long_stall_cycles = '{1000, 1000};
+    run_frames(frames, 0, 1'b0, 1'b0, "stalls");
+    group_end();
+
+    group_begin("stalls: backpressure reaches s_axis_tready in a long stall");
+    if (blocked_run_max < 100)
+      error($sformatf("the input was held for only %0d cycles in a row during a 1000-cycle output stall",
+                      blocked_run_max));
+    group_end($sformatf("input held for %0d cycles in a row", blocked_run_max));
+  endtask
+
+  task automatic test_frames();
+    case_vectors vectors;
+    frame_vector reversed[$];
+    int pixels = 0;
+    load_case("frames", vectors);
+    watchdog_limit = 200000;
+    power_on();
+
+    group_begin("frames: back-to-back frames, a new set between frames");
+    sink_always_ready();
+    entry_cycles.delete();
+    run_frames(vectors.frames, 0, 1'b0, 1'b0, "frames");
+    foreach (vectors.frames[k]) pixels += 8 * vectors.frames[k].beats();
+    group_end($sformatf("%0d frames, %0d pixels in %0d cycles from the first tuser to the last beat",
+                        vectors.frames.size(), pixels, last_output_cycle - entry_cycles[0]));
+
+    foreach (vectors.frames[k]) reversed.push_front(vectors.frames[k]);
+    group_begin("frames: reverse order, long output stall while later frames enter");
+    live_frames_max = 0;
+    sink_short_stalls(5, 4);
+    long_stall_at = '{output_beats_total + 4};
+    long_stall_cycles = '{3000};
+    run_frames(reversed, 0, 1'b0, 1'b0, "frames reversed");
+    if (live_frames_max < 3)
+      error($sformatf("the stall brought only %0d frames in flight at once", live_frames_max));
+    group_end($sformatf("up to %0d frames in flight", live_frames_max));
+  endtask
+
+  task automatic test_input();
+    case_vectors basic;
+    case_vectors blocks;
+    frame_vector frames[$];
+    input_job jobs[$];
+    input_job stray;
+    load_case("basic", basic);
+    load_case("blocks", blocks);
+    frames = '{basic.frames[0], blocks.frames[0], basic.frames[0]};
+    watchdog_limit = 40000;
+    power_on();
+
+    group_begin("input: stray beats between frames, tuser and tlast inside frames ignored");
+    sink_short_stalls(10, 5);
+    // Stray beats offered before the first commit wait and are then dropped.
+    source_queue.push_back(make_job(null, 30, 5, 1'b0, 0));
+    start_frames(frames, 30, 1'b1, 1'b1, "input", jobs);
+    source_queue.push_back(make_job(null, 30, 0, 1'b0, 9));
+    open_frames(frames, jobs, "input");
+    wait_drained("input", 100000);
+    repeat (300) @(posedge clk);
+    group_end($sformatf("%0d frames, %0d beats taken", frames.size(), input_beats_taken));
+  endtask
+
+  task automatic test_apb();
+    case_vectors basic;
+    frame_vector frame;
+    frame_vector identity;
+    input_job job;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit busy_seen;
+    logic [7:0] unmapped_reads[] = '{8'h10, 8'h14, 8'h40, 8'h44, 8'h80, 8'h84, 8'hC8, 8'hFC,
+                                     8'h01, 8'h06};
+    logic [7:0] unmapped_writes[] = '{8'h10, 8'h40, 8'h44, 8'h48, 8'h84, 8'h05};
+    int illegal_widths[] = '{0, 4, 12, 255, 257, 264, 511, 8, 8, 8, 8, 8, 8, 8, 0};
+    int illegal_heights[] = '{8, 8, 8, 8, 8, 8, 8, 0, 6, 7, 9, 4095, 4097, 4098, 8191};
+    int corner_widths[] = '{8, 256, 8, 256};
+    int corner_heights[] = '{8, 8, 4096, 4096};
+
+    load_case("basic", basic);
+    frame = basic.frames[0];
+    identity = identity_of(frame, frame.width, frame.height);
+    watchdog_limit = 60000;
+    power_on();
+    sink_always_ready();
+
+    // A source that offers a frame from the first cycle, before any commit
+    input_must_stay_closed = 1'b1;
+    job = make_job(frame, 0, 0, 1'b0, 0);
+    job.gate_open = 1'b1;
+    source_queue.push_back(job);
+
+    group_begin("apb: reset values");
+    apb_expect(CTRL_ADDR, 32'h0, "CTRL after reset");
+    apb_expect(FRAME_ADDR, FRAME_RESET, "FRAME after reset");
+    apb_expect(FILTER_ADDR, FILTER_RESET, "FILTER after reset");
+    apb_expect(STATUS_ADDR, 32'h0, "STATUS after reset");
+    group_end();
+
+    group_begin("apb: unmapped addresses give apb_pslverr and read 0");
+    foreach (unmapped_reads[i])
+      apb_expect(unmapped_reads[i], 32'h0, $sformatf("read of unmapped %h", unmapped_reads[i]),
+                 1'b1);
+    foreach (unmapped_writes[i])
+      apb_write(unmapped_writes[i], 32'hFFFF_FFFF, 1'b1,
+                $sformatf("write to unmapped %h", unmapped_writes[i]));
+    apb_expect(FRAME_ADDR, FRAME_RESET, "FRAME after unmapped writes");
+    apb_expect(FILTER_ADDR, FILTER_RESET, "FILTER after unmapped writes");
+    apb_expect(STATUS_ADDR, 32'h0, "STATUS after unmapped writes");
+    group_end();
+
+    group_begin("apb: read back and reserved bits");
+    apb_write(FRAME_ADDR, 32'hFFFF_FFFF, 1'b0, "FRAME all ones");
+    apb_expect(FRAME_ADDR, FRAME_MASK, "FRAME all ones");
+    apb_write(FRAME_ADDR, 32'h0ABC_0123, 1'b0, "FRAME pattern");
+    apb_expect(FRAME_ADDR, 32'h0ABC_0123, "FRAME pattern");
+    apb_write(FRAME_ADDR, 32'hE543_FE5C, 1'b0, "FRAME inverse pattern");
+    apb_expect(FRAME_ADDR, 32'hE543_FE5C & FRAME_MASK, "FRAME inverse pattern");
+    apb_write(FILTER_ADDR, 32'hFFFF_FFFF, 1'b0, "FILTER all ones");
+    apb_expect(FILTER_ADDR, FILTER_MASK, "FILTER all ones");
+    apb_write(FILTER_ADDR, 32'h0000_02A5, 1'b0, "FILTER pattern");
+    apb_expect(FILTER_ADDR, 32'h0000_02A5, "FILTER pattern");
+    apb_write(FILTER_ADDR, 32'hFFFF_FD5A, 1'b0, "FILTER inverse pattern");
+    apb_expect(FILTER_ADDR, 32'h0000_015A, "FILTER inverse pattern");
+    apb_write(FRAME_ADDR, 32'h0, 1'b0, "FRAME zero");
+    apb_expect(FRAME_ADDR, 32'h0, "FRAME zero");
+    apb_write(CTRL_ADDR, 32'hFFFF_FFFE, 1'b0, "CTRL with COMMIT 0");
+    apb_expect(CTRL_ADDR, 32'h0, "CTRL reads 0");
+    apb_write(STATUS_ADDR, 32'hFFFF_FFFF, 1'b1, "write to STATUS");
+    apb_expect(STATUS_ADDR, 32'h0, "STATUS after writes");
+    group_end();
+
+    group_begin("apb: illegal WIDTH or HEIGHT commit gives apb_pslverr and has no effect");
+    apb_write(FILTER_ADDR, frame.filter_word(), 1'b0, "FILTER");
+    foreach (illegal_widths[i]) begin
+      logic [31:0] word = {3'b0, 13'(illegal_heights[i]), 7'b0, 9'(illegal_widths[i])};
+      string label = $sformatf("commit of %0dx%0d", illegal_widths[i], illegal_heights[i]);
+      apb_write(FRAME_ADDR, word, 1'b0, label);
+      apb_write(CTRL_ADDR, 32'h1, 1'b1, label);
+      apb_expect(STATUS_ADDR, 32'h0, label);
+      apb_expect(FRAME_ADDR, word, label);
+    end
+    group_end();
+
+    group_begin("apb: s_axis_tready stays low until the first commit");
+    if (input_beats_taken != 0) error("input beats were taken before the first commit");
+    group_end($sformatf("%0d cycles with a frame offered", cycle));
+
+    group_begin("apb: first commit, BUSY then COMMITTED and LOADED, frame bit-exact");
+    apb_write(FRAME_ADDR, frame.frame_word(), 1'b0, "first commit");
+    apb_write(FILTER_ADDR, frame.filter_word(), 1'b0, "first commit");
+    input_must_stay_closed = 1'b0;
+    apb_write(CTRL_ADDR, 32'h1, 1'b0, "first commit");
+    read_status(status);
+    if (status[BUSY] !== 1'b1 || status[COMMITTED] !== 1'b1)
+      error($sformatf("STATUS right after the first commit is %h", status));
+    wait_loaded("first commit");
+    apb_expect(STATUS_ADDR, 32'h6, "STATUS after the first transfer");
+    apb_expect(CTRL_ADDR, 32'h0, "CTRL after a commit");
+    loaded_key = frame.set_key();
+    loaded_valid = 1'b1;
+    wait_drained("first frame", 20000);
+    group_end();
+
+    group_begin("apb: legal corner sizes commit without error");
+    foreach (corner_widths[i]) begin
+      logic [31:0] word = {3'b0, 13'(corner_heights[i]), 7'b0, 9'(corner_widths[i])};
+      string label = $sformatf("commit of %0dx%0d", corner_widths[i], corner_heights[i]);
+      wait_not_busy(label);
+      apb_write(FRAME_ADDR, word, 1'b0, label);
+      apb_write(CTRL_ADDR, 32'h1, 1'b0, label);
+      wait_loaded(label);
+    end
+    loaded_valid = 1'b0;
+    group_end();
+
+    group_begin("apb: illegal commit after a legal one leaves the loaded set");
+    commit_set(frame, "basic set");
+    apb_write(FRAME_ADDR, 32'h0008_0108, 1'b0, "illegal commit");
+    apb_write(CTRL_ADDR, 32'h1, 1'b1, "illegal commit");
+    apb_write(FRAME_ADDR, 32'h1001_0010, 1'b0, "illegal commit");
+    apb_write(CTRL_ADDR, 32'h1, 1'b1, "illegal commit");
+    apb_expect(STATUS_ADDR, 32'h6, "STATUS after illegal commits");
+    run_frames('{frame}, 0, 1'b0, 1'b0, "frame after illegal commits");
+    group_end();
+
+    group_begin("apb: a commit while BUSY gives apb_pslverr and the first set applies");
+    wait_not_busy("commit while busy");
+    apb_write(FRAME_ADDR, identity.frame_word(), 1'b0, "commit while busy");
+    apb_write(FILTER_ADDR, identity.filter_word(), 1'b0, "commit while busy");
+    apb_write(CTRL_ADDR, 32'h1, 1'b0, "first commit");
+    apb_write(FILTER_ADDR, frame.filter_word(), 1'b0, "second set");
+    apb_write(CTRL_ADDR, 32'h1, 1'b1, "second commit while busy");
+    wait_loaded("commit while busy");
+    apb_expect(FILTER_ADDR, frame.filter_word(), "FILTER reads the second set");
+    loaded_key = identity.set_key();
+    loaded_valid = 1'b1;
+    run_frames('{identity}, 0, 1'b0, 1'b0, "frame after commit while busy");
+    group_end("both passes off, output equals input");
+
+    group_begin("apb: a commit during the copy after rst_n gives apb_pslverr");
+    commit_set(frame, "basic set");
+    apb_write(FILTER_ADDR, identity.filter_word(), 1'b0, "staged, not committed");
+    pulse_rst_n();
+    busy_seen = 1'b0;
+    for (int i = 0; i < 100 && !busy_seen; i++) begin
+      read_status(status);
+      busy_seen = status[BUSY];
+    end
+    if (!busy_seen) error("STATUS.BUSY never seen during the copy after rst_n");
+    else apb_write(CTRL_ADDR, 32'h1, 1'b1, "commit during the copy");
+    wait_loaded("copy after rst_n");
+    apb_expect(STATUS_ADDR, 32'h6, "STATUS after the copy");
+    loaded_key = frame.set_key();
+    loaded_valid = 1'b1;
+    run_frames('{frame}, 0, 1'b0, 1'b0, "frame after the copy");
+    group_end();
+
+    group_begin("apb: presetn alone resets the registers and keeps the set");
+    pulse_presetn();
+    apb_expect(FRAME_ADDR, FRAME_RESET, "FRAME after presetn");
+    apb_expect(FILTER_ADDR, FILTER_RESET, "FILTER after presetn");
+    apb_expect(CTRL_ADDR, 32'h0, "CTRL after presetn");
+    begin
+      for (int i = 0; i < 4; i++) begin
+        read_status(status);
+        if (status[LOADED]) break;
+      end
+      if (status !== 32'h4) error($sformatf("STATUS after presetn is %h, expected 4", status));
+    end
+    run_frames('{frame}, 0, 1'b0, 1'b0, "frame after presetn");
+    group_end();
+  endtask
+
+  task automatic test_resets();
+    case_vectors basic;
+    case_vectors blocks;
+    frame_vector candidates[2];
+    frame_vector block_frame;
+    input_job jobs[$];
+    input_job job;
+    logic [31:0] status;
+    longint taken_before;
+    int current;
+    int which;
+    int outcome_count[2][2];
+    int transfer_pclk;
+    int steps;
+
+    load_case("basic", basic);
+    load_case("blocks", blocks);
+    block_frame = blocks.frames[0];
+    candidates[1] = basic.frames[0];
+    candidates[0] = identity_of(candidates[1], 8, 10);
+    begin
+      bit filtered = 1'b0;
+      foreach (candidates[1].output_beats[b])
+        filtered |= candidates[1].output_beats[b] !== candidates[1].input_beats[b];
+      if (!filtered) fatal("the basic case leaves its input unchanged and cannot tell two sets apart");
+    end
+    watchdog_limit = 300000;
+    power_on();
+    sink_always_ready();
+
+    group_begin("resets: first frame after power-on reset");
+    run_frames('{block_frame}, 10, 1'b0, 1'b0, "first frame");
+    group_end();
+
+    group_begin("resets: rst_n alone in mid-traffic");
+    start_frames('{block_frame, block_frame}, 0, 1'b0, 1'b0, "rst_n alone", jobs);
+    foreach (jobs[k]) jobs[k].gate_open = 1'b1;
+    wait_output_beats(output_beats_total + 20, "rst_n alone");
+    @(posedge clk);
+    #(period_ns * 0.4);
+    assert_rst_n();
+    // The fresh frame is offered during the reset, so it is there in the first
+    // cycle after the release.
+    job = make_job(block_frame, 0, 0, 1'b0, 0);
+    job.gate_open = 1'b1;
+    source_queue.push_back(job);
+    #(period_ns * 4.0) rst_n = 1'b1;
+    loaded_key = block_frame.set_key();
+    loaded_valid = 1'b1;
+    wait_drained("rst_n alone", 20000);
+    repeat (200) @(posedge clk);
+    apb_expect(FRAME_ADDR, block_frame.frame_word(), "FRAME after rst_n");
+    apb_expect(FILTER_ADDR, block_frame.filter_word(), "FILTER after rst_n");
+    apb_expect(STATUS_ADDR, 32'h6, "STATUS after rst_n");
+    group_end("frames in flight dropped, fresh frame bit-exact");
+
+    group_begin("resets: presetn alone in mid-traffic");
+    start_frames('{block_frame, block_frame}, 0, 1'b0, 1'b0, "presetn alone", jobs);
+    foreach (jobs[k]) jobs[k].gate_open = 1'b1;
+    wait_output_beats(output_beats_total + 20, "presetn alone");
+    pulse_presetn();
+    apb_expect(FRAME_ADDR, FRAME_RESET, "FRAME read in the first cycle after presetn");
+    apb_expect(FILTER_ADDR, FILTER_RESET, "FILTER after presetn");
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      if (status[LOADED]) break;
+    end
+    if (status !== 32'h4) error($sformatf("STATUS after presetn is %h, expected 4", status));
+    wait_drained("presetn alone", 20000);
+    run_frames('{block_frame}, 0, 1'b0, 1'b0, "frame with the kept set");
+    pulse_presetn();
+    apb_write(FILTER_ADDR, 32'h0000_02A5, 1'b0, "write in the first cycle after presetn");
+    apb_expect(FILTER_ADDR, 32'h0000_02A5, "write in the first cycle after presetn");
+    apb_expect(FRAME_ADDR, FRAME_RESET, "FRAME after presetn");
+    group_end("frames go on, registers reset, set kept");
+
+    group_begin("resets: rst_n alone with nothing committed since presetn");
+    @(posedge clk);
+    #(period_ns * 0.4);
+    assert_rst_n();
+    job = make_job(block_frame, 0, 0, 1'b0, 0);
+    job.gate_open = 1'b1;
+    source_queue.push_back(job);
+    #(period_ns * 4.0) rst_n = 1'b1;
+    taken_before = input_beats_taken;
+    repeat (1500) @(posedge clk);
+    apb_expect(STATUS_ADDR, 32'h0, "STATUS while no set is committed");
+    if (input_beats_taken != taken_before) error("the input opened with no set committed");
+    commit_set(block_frame, "commit after rst_n");
+    wait_drained("frame after the late commit", 20000);
+    group_end("input closed until the commit, then bit-exact");
+
+    group_begin("resets: both resets together in mid-traffic");
+    start_frames('{block_frame, block_frame}, 0, 1'b0, 1'b0, "both resets", jobs);
+    foreach (jobs[k]) jobs[k].gate_open = 1'b1;
+    wait_output_beats(output_beats_total + 20, "both resets");
+    @(posedge clk);
+    #(period_ns * 0.4);
+    presetn = 1'b0;
+    assert_rst_n();
+    job = make_job(block_frame, 0, 0, 1'b0, 0);
+    job.gate_open = 1'b1;
+    source_queue.push_back(job);
+    taken_before = input_beats_taken;
+    #(period_ns * 4.0) rst_n = 1'b1;
+    #(80.0 - period_ns * 4.0) presetn = 1'b1;
+    apb_write(FRAME_ADDR, block_frame.frame_word(), 1'b0, "write in the first cycle after both resets");
+    apb_expect(FRAME_ADDR, block_frame.frame_word(), "FRAME after both resets");
+    apb_expect(FILTER_ADDR, FILTER_RESET, "FILTER after both resets");
+    repeat (500) @(posedge clk);
+    apb_expect(STATUS_ADDR, 32'h0, "STATUS after both resets");
+    if (input_beats_taken != taken_before) error("the input opened after both resets with no commit");
+    apb_write(FILTER_ADDR, block_frame.filter_word(), 1'b0, "set after both resets");
+    apb_write(CTRL_ADDR, 32'h1, 1'b0, "commit after both resets");
+    wait_loaded("commit after both resets");
+    loaded_key = block_frame.set_key();
+    loaded_valid = 1'b1;
+    wait_drained("frame after both resets", 20000);
+    group_end("frames dropped, registers reset, input closed until the commit");
+
+    // Length of one transfer, from the commit to BUSY falling
+    commit_set(candidates[1], "set B");
+    current = 1;
+    wait_not_busy("transfer length");
+    apb_write(FRAME_ADDR, candidates[0].frame_word(), 1'b0, "transfer length");
+    apb_write(FILTER_ADDR, candidates[0].filter_word(), 1'b0, "transfer length");
+    apb_write(CTRL_ADDR, 32'h1, 1'b0, "transfer length");
+    transfer_pclk = 0;
+    do begin
+      read_status(status);
+      transfer_pclk += 2;
+    end while (status[BUSY] && transfer_pclk < 400);
+    current = 0;
+    loaded_key = candidates[0].set_key();
+    loaded_valid = 1'b1;
+
+    group_begin("resets: rst_n in each clk cycle of a transfer, old or new set");
+    outcome_count = '{'{0, 0}, '{0, 0}};
+    steps = int'($ceil(transfer_pclk * 20.0 / period_ns)) + 3;
+    for (int step = 0; step <= steps; step++) begin
+      int wanted = 1 - current;
+      string label = $sformatf("rst_n %0d cycles after the commit", step);
+      wait_not_busy(label);
+      apb_write(FRAME_ADDR, candidates[wanted].frame_word(), 1'b0, label);
+      apb_write(FILTER_ADDR, candidates[wanted].filter_word(), 1'b0, label);
+      apb_write(CTRL_ADDR, 32'h1, 1'b0, label);
+      repeat (step) @(posedge clk);
+      #(period_ns * 0.4);
+      assert_rst_n();
+      capture_begin();
+      job = make_job(candidates[1], 0, 0, 1'b0, 8);
+      job.capture = 1'b1;
+      job.gate_open = 1'b1;
+      source_queue.push_back(job);
+      #(period_ns * 4.0) rst_n = 1'b1;
+      identify_set(candidates, label, which);
+      if (which < 0) break;
+      outcome_count[0][which == wanted]++;
+      current = which;
+    end
+    group_end($sformatf("%0d steps over a transfer of about %0d pclk cycles, old set %0d, new set %0d",
+                        steps + 1, transfer_pclk, outcome_count[0][0], outcome_count[0][1]));
+
+    group_begin("resets: presetn in each pclk cycle of a transfer, old or new set");
+    steps = transfer_pclk + 2;
+    for (int step = 0; step <= steps; step++) begin
+      int wanted = 1 - current;
+      string label = $sformatf("presetn %0d pclk cycles after the commit", step);
+      wait_not_busy(label);
+      apb_write(FRAME_ADDR, candidates[wanted].frame_word(), 1'b0, label);
+      apb_write(FILTER_ADDR, candidates[wanted].filter_word(), 1'b0, label);
+      apb_write(CTRL_ADDR, 32'h1, 1'b0, label);
+      repeat (step) @(posedge pclk);
+      #6.1 presetn = 1'b0;
+      #80.0 presetn = 1'b1;
+      apb_expect(FRAME_ADDR, FRAME_RESET, {label, ", FRAME read in the first cycle"});
+      capture_begin();
+      job = make_job(candidates[1], 0, 0, 1'b0, 8);
+      job.capture = 1'b1;
+      job.gate_open = 1'b1;
+      source_queue.push_back(job);
+      identify_set(candidates, label, which);
+      if (which < 0) break;
+      outcome_count[1][which == wanted]++;
+      current = which;
+    end
+    group_end($sformatf("%0d steps, old set %0d, new set %0d", steps + 1, outcome_count[1][0],
+                        outcome_count[1][1]));
+  endtask
+
+  // Test selection
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (random_state == 0) random_state = 32'h2545_F491;
+    if (!$value$plusargs("test=%s", test_name)) fatal("no +test given");
+    $display("test %s, clk period %0.3f ns, seed state %h", test_name, period_ns, random_state);
+
+    case (test_name)
+      "workload": test_workload();
+      "basic", "blocks", "wide", "pass2_off", "black", "flat": test_case(test_name);
+      "stalls": test_stalls();
+      "frames": test_frames();
+      "resets": test_resets();
+      "apb": test_apb();
+      "input": test_input();
+      default: fatal({"unknown test ", test_name});
+    endcase
+    $display("cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
