@@ -33,17 +33,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
-      "+test=blocks",
-      "+test=wide",
-      "+test=pass2_off",
-      "+test=black +seed=2",
-      "+test=flat",
-      "+test=stalls +seed=3",
-      "+test=frames +seed=4",
-      "+test=resets +seed=5",
+      "+test=basic +seed=1",
+      "+test=blocks +seed=2",
+      "+test=wide +seed=3",
+      "+test=pass2_off +seed=4",
+      "+test=black +seed=5",
+      "+test=flat +seed=6",
+      "+test=stalls +seed=7",
+      "+test=frames +seed=8",
+      "+test=resets +seed=9",
       "+test=apb",
-      "+test=input +seed=6"
+      "+test=input +seed=10"
     ],
     "instance": "dut.u_tile0"
   },
