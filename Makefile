@@ -1,0 +1,59 @@
+# NLM speckle filter: physical flow targets
+#
+# Each level runs through flow/run.sh, which reruns a stage only when the
+# content of its inputs has changed. Results go to build/<level>/.
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+RUN = flow/run.sh
+OPENROAD = openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: all tile tile-synth tile-views top top-synth flow \
+        check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan \
+        ci-flow clean-tile clean-top
+
+all: flow
+
+# Tile
+tile-synth:
+	$(RUN) nlm_tile 1_synth
+
+tile:
+	$(RUN) nlm_tile 8_detail_place
+
+tile-views:
+	$(RUN) nlm_tile 9_views
+
+# Top, on the placed tile's views
+top-synth: tile-views
+	$(RUN) nlm_top 1_synth
+
+top: tile-views
+	$(RUN) nlm_top 8_detail_place
+
+flow: top
+
+# Floorplan and scan checks on the placed levels
+check-floorplan-tile: tile
+	LEVEL=nlm_tile $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: top
+	LEVEL=nlm_top $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# The check must reject bad copies of the placed tile.
+test-check-floorplan: tile
+	scripts/test_check_floorplan.sh
+
+# CI: the tile from a clean build through placement, then the checks
+ci-flow: clean-tile
+	$(MAKE) check-floorplan-tile
+	$(MAKE) test-check-floorplan
+
+clean-tile:
+	rm -rf build/nlm_tile
+
+clean-top:
+	rm -rf build/nlm_top

@@ -1,0 +1,447 @@
+NLM filter physical design
+==========================
+
+The chip is a long, flat block of about 3.7 by 1.15 mm. Four copies of the
+hardened tile ``nlm_tile`` sit in a row along the north edge, seven
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` memories in a row along the south edge, and
+the top's own logic fills the strip between the two rows and the margins
+beside them. The column bus and the chain enter ``u_tile0`` from the west and
+hop from tile to tile across narrow channels, and the return bus comes back
+the other way. This note explains how the sizes, pins, power grid, clock and
+scan chains were chosen, so that a change to any of them can be made with the
+reasons in view. Ports and timing at the pins are in *NLM filter interface*,
+the algorithm and the schedule in *NLM speckle filter specification*.
+
+All numbers below are those of the current RTL. The flow derives the sizes
+from the synthesized area each time it runs, so they move a little when the
+RTL does, and ``scripts/check_floorplan.tcl`` holds every run to the rules
+given here.
+
+Tile
+----
+
+Size
+~~~~
+
+A level's area is its synthesized cell area times 1.2, over its target
+utilization. The factor 1.2 covers scan, the clock tree and repair, and the
+utilization leaves room for routing. For the tile the target is 58%. Buffers
+that ABC adds are removed before the count, since placement and repair
+rebuild them where they are needed.
+
+=============================================  ==================
+synthesized cells (without ABC buffers)        22,808 (372,585 um2)
+needed core area, 372,585 x 1.2 / 0.58         770,866 um2
+core, square, on whole sites and rows          878.40 x 880.74 um
+core margin, west and east / south and north   4.80 um / 7.56 um
+die                                            888.00 x 895.86 um
+=============================================  ==================
+
+The core side is rounded up to whole sites (0.48 um) in x and whole rows
+(3.78 um) in y. The margins are whole sites and whole rows too, so that every
+track lines up with the die origin. After placement, with scan flops, port
+buffers and repair, the tile is 62% full (477,000 um2 of cells).
+
+Pins
+~~~~
+
+The buses run west to east on Metal3. Each east pin sits on exactly the same
+track as its west partner, so that at the top a channel is crossed by straight
+wires with no jog. The order from south to north is the same on both edges:
+
+====  ==================================  ==================================
+ #    west edge                           east edge
+====  ==================================  ==================================
+0     ``col_in_data[0]`` ...              ``col_out_data[0]`` ...
+125   ``col_in_data[125]``                ``col_out_data[125]``
+126   ``col_in_valid``                    ``col_out_valid``
+127   ``col_in_first``                    ``col_out_first``
+128   ``col_in_shift[0]`` to ``[3]``      ``col_out_shift[0]`` to ``[3]``
+132   ``chain_in_data[0]`` to ``[47]``    ``chain_out_data[0]`` to ``[47]``
+180   ``ret_out_data[0]`` to ``[47]``     ``ret_in_data[0]`` to ``[47]``
+====  ==================================  ==================================
+
+The 228 pins of an edge are spread evenly over the core height on a whole
+number of Metal3 tracks. With 880.74 um that is 9 tracks (3.78 um) apart, and
+the group is centred on the core.
+
+The south edge carries the rest on Metal2. The chains are split into four
+regions from west to east, and chain ``k`` enters at a quarter of region
+``k``'s width and leaves at three quarters. ``test_mode``, ``scan_en``,
+``clk``, ``rst_n`` and ``tile_id`` sit 9.6 um apart around the middle of the
+edge, where the top's clock and reset come up from the logic strip.
+
+Each return bus bit gets a ``sg13g2_buf_4`` at both of its pins. Port
+buffering leaves out an input that drives only an output, and a bare 888 um
+wire would have no buffer at either port.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the tile's registers, so it
+holds before and after the clock tree. The tile-to-tile path is the one that
+sets them. It starts at the east-edge register of one tile and ends at the
+west-edge register of the next, and the cycle is split as follows.
+
+=====================================================  ========
+setup uncertainty                                      0.25 ns
+launching tile, clock to its east pin                  1.20 ns
+channel (at most 12 um) and clock pin mismatch         0.10 ns
+receiving tile, west pin to register setup             1.20 ns
+spare                                                  4.77 ns
+period                                                 7.518 ns
+=====================================================  ========
+
+A tile is therefore given 1.2 ns inside, and the SDC puts everything else
+outside: input and output delays of 7.518 - 0.25 - 1.2 = 6.068 ns on the
+column bus, the chain, ``rst_n`` and the scan ports. The spare stays with the
+top, which needs it for the feeder's path to ``u_tile0`` and for the capture
+register.
+
+The return bus is one cycle from the loop-back register in the east margin,
+through all four tiles, to the capture register at ``u_tile0``'s west pins. A
+tile may spend 0.9 ns on its feedthrough, which leaves
+7.518 - 0.25 - 4 x 0.9 = 3.67 ns for the loop-back register's clock to
+output, the three channels, both margins and the capture register's setup. In
+the tile SDC the input and output delays of the return bus add up to
+7.518 - 0.25 - 0.9 = 6.368 ns and are split evenly, 3.184 ns each.
+
+Hold is the risk between neighbours, since their clock pins are matched only
+to about 100 ps. A tile's outputs must not change before 0.20 ns after the
+mean clock edge (output delay -min of -0.15 ns with 0.05 ns of hold
+uncertainty). The next tile may then expect its inputs to hold until 0.10 ns
+(input delay -min 0.10 ns), which is 0.20 ns less the 0.10 ns mismatch, with
+no credit for the channel. The return bus outputs only need 0.10 ns, as their
+data comes from the feedthrough's own input.
+
+``tile_id`` is tied by the top, so its input delay is zero: its paths stay
+timed but take no budget. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes and carry a nominal 2.0 ns.
+
+Power grid
+~~~~~~~~~~
+
+The tile routes signals on Metal1 to Metal4 and keeps Metal5 for the supply.
+
+=========  ======================================================
+Metal1     rails on the rows, 0.44 um
+Metal4     straps 1.60 um wide, VDD and VSS 2.0 um apart, pitch 37.44 um
+Metal5     straps 3.00 um wide, 3.0 um apart, pitch 30.24 um, out to
+           the tile edge; these are the tile's supply pins
+=========  ======================================================
+
+The Metal4 straps take about 9% of that layer's tracks. The Metal5 straps
+cross the top's TopMetal1 straps wherever a tile lies, and the top joins them
+there with TopVia1. A first static analysis of the placed tile, at 124 mW
+(slow corner, 20% input activity, ideal clock) and fed over its Metal5 pins,
+gave a worst drop of 0.40% on VDD and 0.43% on VSS, well inside the 1.5%.
+
+Top
+---
+
+Floorplan
+~~~~~~~~~
+
+The width follows from the tile row. From west to east the core holds the
+west margin, four tiles with three channels, and the east margin.
+
+=======================  ==========  =========================================
+west margin              72.00 um    routing to ``u_tile0``'s west pins
+four tiles               3552.00 um  888.00 um each
+three channels           28.80 um    9.60 um each
+east margin              40.32 um    loop-back register
+core width               3693.12 um
+die width                3712.32 um  core margin 9.60 um each side
+=======================  ==========  =========================================
+
+The west margin carries the column bus (132 wires) up from the feeder and the
+return bus (48 wires) down to the normalizer, about 180 wires in all. They run
+on Metal2 and Metal4 at 0.48 um, so 90 tracks a layer, or 43 um. About a third
+of the tracks go to supply straps and to the vias where each wire turns onto
+its Metal3 pin, so the margin needs at least 65 um, and we give it 72 um
+(150 tracks). ``chain_in_data`` of ``u_tile0`` is tied to zero and needs no
+wires from the strip.
+
+The east margin holds only the 48 loop-back flops and their wires to
+``u_tile3``'s east pins, which share the same tracks, so 40.32 um (84 sites) is
+plenty.
+
+A channel is two halos of 4.8 um, with no rows in it. The bus crosses it on
+straight Metal3 wires, and the top's supply straps pass over it.
+
+The height follows from the area. The top's own logic needs its synthesized
+area times 1.2 over 52% of free rows. The memory band takes 33 rows (118.78 um
+of memory and a 3.78 um halo above its pins), the tile band 237 rows and one
+halo row, and the logic strip in between is made as many full rows as the
+rest of the area needs.
+
+=============================================  ==================
+top's logic (without ABC buffers)              244,291 um2
+needed free area, 244,291 x 1.2 / 0.52         563,748 um2
+free rows beside memories and tiles            180,906 um2
+logic strip                                    28 rows (105.84 um)
+free area in rows                              571,786 um2
+core height                                    1130.22 um
+die                                            3712.32 x 1145.34 um
+=============================================  ==================
+
+The die is thus a little over 3:1. Rows are cut under every macro and its
+halo (4.8 um in x, 3.78 um in y), so no cell can land in a channel, between
+two memories or under a tile's pins.
+
+Macros
+~~~~~~
+
+The tiles stand in the north row with their tops on the core edge, ``u_tile0``
+westmost, all in R0. The first lies 72 um from the core's west edge, so its x
+(81.60 um) and y (241.92 um with the current height) are on the site and track
+grid, and its pins land on the top's Metal3 tracks.
+
+The memories stand in the south row on the core edge, 9.6 um apart, starting
+360 um from the core's west edge. Their pins are all on one edge, which faces
+south in R0, so each is mirrored (MX) to face the logic strip. They follow the
+data from west to east: pass one's three memories next to the feeder, then
+pass two's three, then the row memory. That is also the order of their
+instance names, which the macro stage sorts by.
+
+=========================================  ============  ===========
+instance                                   x (um)        orientation
+=========================================  ============  ===========
+``u_line1.g_memory[0].u_sram.u_macro``     369.60        MX
+``u_line1.g_memory[1].u_sram.u_macro``     795.84        MX
+``u_line1.g_memory[2].u_sram.u_macro``     1222.08       MX
+``u_line2.g_memory[0].u_sram.u_macro``     1648.32       MX
+``u_line2.g_memory[1].u_sram.u_macro``     2074.56       MX
+``u_line2.g_memory[2].u_sram.u_macro``     2500.80       MX
+``u_row_memory.u_macro``                   2927.04       MX
+=========================================  ============  ===========
+
+Pins
+~~~~
+
+The streams leave through the south edge on Metal2, the input west of the
+memory row and the output east of it, so that no stream wire crosses a
+memory. Each group is 2.40 um (5 tracks) a pin and is centred in its gap. The
+order from west to east is fixed:
+
+=====  ===========================  ===========================
+ #     input, x from 143.04 um      output, x from 3445.44 um
+=====  ===========================  ===========================
+0-63   ``s_axis_tdata[0]`` to       ``m_axis_tdata[0]`` to
+       ``s_axis_tdata[63]``         ``m_axis_tdata[63]``
+64     ``s_axis_tvalid``            ``m_axis_tvalid``
+65     ``s_axis_tready``            ``m_axis_tready``
+66     ``s_axis_tlast``             ``m_axis_tlast``
+67     ``s_axis_tuser``             ``m_axis_tuser``
+=====  ===========================  ===========================
+
+The west edge takes everything else on Metal3, 2.10 um (5 tracks) apart from
+the strip's bottom up: ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``,
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``presetn``, ``pclk``, then
+the APB (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``). They end at
+about y = 211 um, below the tile row, next to the APB registers and the reset
+synchronizers.
+
+Power grid
+~~~~~~~~~~
+
+The top routes signals on Metal1 to Metal5. Its grid is:
+
+===========  ===============================================================
+Metal1       rails on the rows, 0.44 um, joined to TopMetal1 by via stacks
+Metal5       across each memory, 2.0 um wide, pitch 12 um, joining the
+             memory's Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to
+             TopMetal1
+TopMetal1    straps 3.0 um wide, pitch 75.6 um, over the whole core,
+             joined to the tiles' Metal5 pins by TopVia1; the first
+             pair stands 36 um into the west margin
+TopMetal2    straps 4.0 um wide, 5.0 um apart, pitch 75.6 um, out to the
+             die edge; these are the top's supply pins
+===========  ===============================================================
+
+TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
+side for over 50 um. The straps are 4 um wide, below that limit, and stand
+5 um apart all the same. The memory stripes cross both ``VDD!`` (the lower
+39 um of the macro) and ``VDDARRAY!`` (the upper 73 um), which the global
+connection puts on VDD.
+
+The margins have rows but no tile or memory to share a strap with, so the
+TopMetal1 offset puts a strap pair in each: at 45.6 and 51.6 um in the west
+margin and at 3674.4 and 3680.4 um in the east one. With the first offset we
+tried (13.6 um), the west margin's rows were fed from one side only and VSS
+dropped 1.80%. A static analysis of the placed top at 60 mW of its own logic
+(slow corner, 20% input activity, ideal clocks, fed over all TopMetal2
+straps) now gives 0.78% on VDD and 0.76% on VSS. The tiles' current is not in
+this figure, since their timing views carry no power, and their own drop
+comes on top of it.
+
+Constraints
+-----------
+
+Each level has one SDC a mode, ``constraints/<level>.func.sdc`` and
+``constraints/<level>.shift.sdc``. They create the clocks, set the case
+analysis and source ``constraints/<level>.shared.sdc``, which holds the clock
+uncertainty (0.05 ns hold, 0.25 ns setup), the 5% derates on cells and nets,
+the port driver (``sg13g2_buf_4``) and load (10 fF), and the budgets by
+interface. The flow reads the functional SDC at every stage. A warning while
+it is read stops the stage, so a constraint that matches nothing never
+passes unseen.
+
+============  =========  =========  =======================================
+mode          clk        pclk       case analysis
+============  =========  =========  =======================================
+func          7.518 ns   20 ns      ``scan_en`` = ``test_mode`` = 0
+shift         40 ns      40 ns      ``scan_en`` = ``test_mode`` = 1
+============  =========  =========  =======================================
+
+At the top, the streams have 3.4 ns on inputs and 3.0 ns on outputs and the
+APB 10 ns each way, all from the mean arrival of their clock. The APB
+requester holds ``PSEL``, ``PWRITE``, ``PADDR`` and ``PWDATA`` from the setup
+phase to the end of the access phase, where ``PRDATA`` and ``PSLVERR`` are
+sampled, so those paths get two ``pclk`` cycles. The scan ports take a
+quarter of their clock's period each way.
+
+The exceptions at the top, each with its reason in the SDC:
+
+=========================================  ===========  ================
+paths                                      bound        hold
+=========================================  ===========  ================
+``rst_n`` (asynchronous)                   clk period   not checked
+``presetn`` (asynchronous)                 pclk period  not checked
+into ``u_request_sync`` first stage        clk period   not checked
+``held_set`` to the compute copy           clk period   not checked
+into ``u_acknowledge_sync`` and            pclk period  not checked
+``u_loaded_sync`` first stages
+APB request inputs to read outputs         2 pclk       first edge
+=========================================  ===========  ================
+
+The bounds use ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. There are no clock groups and no other false paths.
+
+Clocks
+------
+
+Up to placement the clocks are ideal. The targets for the tree are a skew of
+0.6 ns and an insertion delay of 4.6 ns across the hierarchy, with the four
+tiles' clock pins matched to about 100 ps, which the tile budgets above take
+for granted. Liberty limits every net, the tree included, to a fanout of 8,
+so the tree needs leaf clusters of 8 at most. Since the SDC is sourced again
+once the tree is built (with ``clock_tree_built`` set), the port budgets then
+count from the measured mean arrival. The memories' clock pins should hang on
+the register tree rather than on a macro tree of their own, and their inputs
+need hold buffers: at the fast corner a memory asks for up to 0.8 ns of hold.
+
+Scan
+----
+
+Every flop becomes its scan twin under the same name, before the grid is
+built:
+
+=====================  =====================
+synthesized            scan
+=====================  =====================
+``sg13g2_dfrbpq_1``    ``sg13g2_sdfrbpq_1``
+``sg13g2_dfrbpq_2``    ``sg13g2_sdfrbpq_2``
+``sg13g2_dfrbp_1``     ``sg13g2_sdfrbp_1``
+``sg13g2_dfrbp_2``     ``sg13g2_sdfrbp_2``
+=====================  =====================
+
+Any other sequential cell stops the flow. ``SCE`` of every flop goes to
+``scan_en``, and the clock gates already take it from the RTL.
+
+Chains are stitched after global placement, by location. A clock's flops are
+split by x into as many equal regions as it has chains. Each chain climbs the
+west half of its region and comes down the east half, in bands of two rows
+walked alternately east and west, so it starts and ends near the south edge.
+A synchronizer's first stage always shifts straight into its second, so it
+feeds nothing but the second stage and no chain ends on it. Port buffers are
+added after stitching, so the scan outputs get theirs.
+
+==========  =======  =========================================  ============
+level       chains   route                                      flops each
+==========  =======  =========================================  ============
+tile        4 (clk)  ``scan_in[k]`` to ``scan_out[k]``          1,029
+top, clk    4        ``scan_in[k]``, through ``u_tile0`` to     727 in the
+                     ``u_tile3`` (linked in the RTL), then the  top's own
+                     top's own segment to ``scan_out[k]``       segment
+top, pclk   1        ``scan_in[4]`` to ``scan_out[4]``          74
+==========  =======  =========================================  ============
+
+The scan data pins' setup and hold checks hold in every mode in the Liberty,
+so the chains are timed in the functional mode too, and hold repair after the
+tree will cover them.
+
+Flow
+----
+
+Synthesis runs in ORFS (``flow/<level>/config.mk``: two corners, the area
+script, flop names kept, unpacked arrays left as registers). The rest are the
+project's own OpenROAD stages, each a plain script that reads the previous
+database and writes ``build/<level>/<n>_<stage>.odb``.
+
+=====  =================  ===================================================
+ n     stage              what it does
+=====  =================  ===================================================
+1      synth              ORFS synthesis, netlist in ``1_synth.v``
+2      floorplan          die and core from the area, rows, tracks at 0.48 um
+                          (x) and 0.42 um (y) on Metal1 to Metal5, ties
+3      pins               pin places in the orders above
+4      macros             tiles and memories, row cuts (top only)
+5      scan               scan flops
+6      power              power grid
+7      global_place       placement, chains, port buffers, electrical repair
+8      detail_place       setup repair, legal placement, the stage's checks
+9      views              tile only: abstract LEF and one Liberty a corner
+=====  =================  ===================================================
+
+``flow/run.sh`` runs a level's stages in order and skips a stage whose inputs
+(the previous stage's stamp, its scripts, settings and SDC) hash to the stamp
+of its last run. Every tool runs on 4 threads, so a run from a clean build
+repeats to the bit. The detail placement stage stops on an unconstrained
+endpoint, on a placement that ``check_placement`` rejects and on a supply pin
+that is not on its net, and the macro stage on a macro outside the core, off
+the grid or overlapping another.
+
+=========================  =================================================
+make target                what it runs
+=========================  =================================================
+``tile``                   the tile through detailed placement
+``tile-views``             the tile's abstract and timing views
+``top``                    the top through detailed placement
+``check-floorplan``        ``scripts/check_floorplan.tcl`` on both levels
+``test-check-floorplan``   three bad copies of the placed tile, each of
+                           which the check must reject
+``ci-flow``                the tile from a clean build, its check and the
+                           bad-input test (about 2 minutes)
+=========================  =================================================
+
+Placed results
+--------------
+
+=================================  ===============  ===============
+                                   tile             top
+=================================  ===============  ===============
+standard cells after placement     477,251 um2      327,000 um2
+utilization of free rows           62%              57%
+worst setup slack, slow corner     +0.23 ns         -1.61 ns
+total negative slack               0                -1.61 ns
+worst slack without the APB miss   +0.23 ns         +0.14 ns
+=================================  ===============  ===============
+
+Setup is judged at the slow corner with scan flops, clock gates, derates and
+uncertainty, on placement parasitics and ideal clocks. The top misses on one
+port. ``apb_regs`` gates ``PSLVERR`` with ``PENABLE``, which puts a 10 ns input
+and a 10 ns output on one combinational path in a 20 ns cycle, so
+``apb_penable`` to ``apb_pslverr`` misses by 1.61 ns. ``PSLVERR`` is only
+sampled in the access phase, so the gate can go. The next worst path,
+``s_axis_tuser`` to ``s_axis_tready`` (+0.14 ns), is also combinational from
+an input to an output, with 0.87 ns between the 3.4 ns input and the 3.0 ns
+output, and has missed by up to 0.4 ns in earlier runs of the RTL. A
+``TREADY`` from a register would end that.
+
+Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
+(33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail
+placement stage removes such chains and repairs those paths again without new
+buffers, which took that run from -0.66 ns to the figures above. Hold is not
+repaired before the tree.

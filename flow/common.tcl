@@ -1,0 +1,157 @@
+# Shared setup for the flow's OpenROAD stages
+# Every stage runs from the project's root with LEVEL set to nlm_tile or nlm_top.
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set tile_views build/nlm_tile
+
+set_thread_count 4
+source flow/$level/settings.tcl
+
+# Liberty views (the LEF views come with the database)
+proc read_views {} {
+  global level platform sram_views sram_master tile_views
+  define_corners slow fast
+  set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  if {$level eq "nlm_top"} {
+    lappend libs(slow) $sram_views/lib/${sram_master}_slow_1p08V_125C.lib $tile_views/nlm_tile_slow.lib
+    lappend libs(fast) $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib $tile_views/nlm_tile_fast.lib
+  }
+  foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Constraints
+# Any warning while the SDC is read stops the stage, so that a constraint
+# that matches nothing never passes unseen.
+proc read_constraints {{mode func}} {
+  global level
+  utl::teeStringBegin
+  set failed [catch {read_sdc constraints/$level.$mode.sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "constraints/$level.$mode.sdc: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text line]} {
+    utl::error FLW 2 "constraints/$level.$mode.sdc: $line"
+  }
+}
+
+proc set_parasitics {} {
+  global platform signal_layers
+  source $platform/setRC.tcl
+  if {[llength [[odb_block] getTrackGrids]]} {
+    set_routing_layers -signal [join $signal_layers -]
+  }
+}
+
+proc open_stage {{input ""}} {
+  global build
+  if {$input eq ""} {
+    set input $::env(PREVIOUS_STAGE)
+  }
+  read_views
+  read_db $build/$input.odb
+  read_constraints
+  set_parasitics
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# Reports
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.txt
+  file mkdir $build/reports
+  report_tns > $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
+  report_checks -path_delay min -group_path_count 5 >> $report
+  report_design_area >> $report
+  report_misses $build/reports/$name.misses.txt
+  puts "[file tail $report]: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]]"
+}
+
+# Setup misses by RTL block, from the first name of start and end point
+proc block_of {name} {
+  regsub {\[[0-9]+\]$} [lindex [split $name ./] 0] {} name
+  return $name
+}
+
+proc report_misses {file} {
+  set groups {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set from [block_of [get_full_name [get_property $path startpoint]]]
+    set to [block_of [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    set key "$from -> $to"
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack]
+    }
+    lassign [dict get $groups $key] count worst
+    dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  set out [open $file w]
+  puts $out [format "%-50s %9s %9s" "start -> end" endpoints "worst ns"]
+  foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
+    puts $out [format "%-50s %9d %9.3f" $key {*}$value]
+  }
+  close $out
+}
+
+# Constraint checks
+# An unconstrained endpoint or any other check_setup finding stops the stage.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set text [string trim [utl::teeStringEnd]]
+  if {$text ne ""} {
+    utl::error FLW 3 "check_setup reports problems"
+  }
+}
+
+# Supplies
+# Every cell's supply pins must be on VDD or VSS and each net must pass the
+# grid check, so an unconnected supply stops the stage.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[odb_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 4 "$open supply pins are not connected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+proc odb_block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}

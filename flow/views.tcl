@@ -1,0 +1,40 @@
+# Abstract and timing views of the placed tile for the top
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow corner's clock-to-output.
+source flow/common.tcl
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  set library(slow) sg13g2_stdcell_slow_1p08V_125C.lib
+  set library(typ) sg13g2_stdcell_typ_1p20V_25C.lib
+  set library(fast) sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $platform/lib/$library($corner)
+  read_db $build/8_detail_place.odb
+  set ::timing_views 1
+  read_constraints
+  set_parasitics
+  estimate_parasitics -placement
+  write_timing_model -library_name nlm_tile_$corner -cell_name nlm_tile $build/nlm_tile_$corner.lib
+  exit
+}
+
+read_db $build/8_detail_place.odb
+write_abstract_lef -bloat_occupied_layers $build/nlm_tile.lef
+
+# The obstructions cover the whole tile, since its own routing will later use
+# the margins that the placed database leaves empty.
+set die [[odb_block] getDieArea]
+set outline [format "RECT 0 0 %.3f %.3f ;" [microns [$die xMax]] [microns [$die yMax]]]
+set file [open $build/nlm_tile.lef]
+set text [read $file]
+close $file
+set obstructions [string range $text [string first "  OBS" $text] end]
+regsub -all {RECT [-0-9. ]+ ;} $obstructions $outline obstructions
+set file [open $build/nlm_tile.lef w]
+puts -nonewline $file "[string range $text 0 [expr {[string first "  OBS" $text] - 1}]]$obstructions"
+close $file
+
+foreach corner {slow typ fast} {
+  exec env VIEW_CORNER=$corner openroad -no_init -no_splash -exit -threads 4 flow/views.tcl \
+    > $build/logs/9_views_$corner.log 2>@1
+}
