@@ -145,8 +145,10 @@ reset          minimum length    what it does alone
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while ``rst_n`` is low and until the set is loaded,
-and an APB access while ``presetn`` is low reads 0, returns no
-``apb_pslverr`` and has no effect. Memories keep
+and an APB write or commit whose access phase falls while the APB side is in
+reset has no effect. The response of a transfer is decided in its setup phase
+and held in registers for the access phase, so a read set up in the first
+cycle after ``presetn`` returns the reset values. Memories keep
 their contents through a reset, and nothing is read from them before it is
 written again.
 

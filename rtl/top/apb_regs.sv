@@ -27,21 +27,23 @@ module apb_regs (
   localparam logic [7:0] ADDR_FILTER = 8'h08;
   localparam logic [7:0] ADDR_STATUS = 8'h0C;
 
-  logic        selected;
+  logic        setup;
   logic        access;
   logic        write_access;
   logic        mapped;
   logic        commit_request;
   logic        legal;
+  logic        error;
+  logic        error_q;
+  logic        commit_ok_q;
   logic [31:0] read_data;
+  logic [31:0] read_data_q;
 
   assign apb_pready = 1'b1;
 
   // Access decode
-  // Nothing is decoded while presetn is low. A commit in reset would reload
-  // the held copy while an interrupted transfer may still be sampling it.
-  assign selected     = apb_psel && presetn;
-  assign access       = selected && apb_penable;
+  assign setup        = apb_psel && !apb_penable;
+  assign access       = apb_psel && apb_penable && presetn;
   assign write_access = access && apb_pwrite;
   assign mapped       = apb_paddr inside {ADDR_CTRL, ADDR_FRAME, ADDR_FILTER, ADDR_STATUS};
 
@@ -49,12 +51,30 @@ module apb_regs (
   assign legal = staged_width[2:0] == 3'd0 && staged_width >= 9'd8 && staged_width <= 9'd256 &&
                  !staged_height[0] && staged_height >= 13'd8 && staged_height <= 13'd4096;
 
-  assign commit_request = write_access && apb_paddr == ADDR_CTRL && apb_pwdata[0];
-  assign commit         = commit_request && !busy && legal;
+  assign commit_request = apb_pwrite && apb_paddr == ADDR_CTRL && apb_pwdata[0];
 
-  assign apb_pslverr = access && (!mapped ||
-                                  (apb_pwrite && apb_paddr == ADDR_STATUS) ||
-                                  (commit_request && (busy || !legal)));
+  assign error = !mapped ||
+                 (apb_pwrite && apb_paddr == ADDR_STATUS) ||
+                 (commit_request && (busy || !legal));
+
+  // Response registers
+  // The response is decided in the setup phase and held in flops for the
+  // access phase, because the port budgets leave no time for a path from the
+  // APB inputs straight to apb_pslverr or apb_prdata. The flops reload every
+  // cycle and have no reset, so a read set up in the first cycle after
+  // presetn, while the synchronized reset is still low, returns the reset
+  // values of the registers.
+  always_ff @(posedge pclk) begin
+    error_q     <= setup && error;
+    commit_ok_q <= setup && commit_request && !error;
+    read_data_q <= (setup && !apb_pwrite) ? read_data : '0;
+  end
+
+  // A copy transfer can start between the two phases, which turns the
+  // commit into an error rather than losing it silently.
+  assign commit      = access && commit_ok_q && !busy;
+  assign apb_pslverr = error_q || (commit_ok_q && busy);
+  assign apb_prdata  = read_data_q;
 
   // Staged set and commit flag
   always_ff @(posedge pclk or negedge presetn) begin
@@ -94,7 +114,5 @@ module apb_regs (
       default:     read_data = '0;
     endcase
   end
-
-  assign apb_prdata = (selected && !apb_pwrite) ? read_data : '0;
 
 endmodule

@@ -10,6 +10,7 @@ module cfg_sync (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        commit,
   input  logic        committed,
@@ -105,14 +106,12 @@ module cfg_sync (
   end
 
   // Held copy
-  // The gate's test enable is tied low because this module has no scan_en
-  // port. Until one is added, the gated flops shift only while enabled.
   assign hold = commit && state == IDLE;
 
   clock_gate u_held_gate (
     .clk     (pclk),
     .enable  (hold),
-    .scan_en (1'b0),
+    .scan_en (scan_en),
     .gclk    (pclk_held)
   );
 
@@ -137,7 +136,7 @@ module cfg_sync (
   clock_gate u_compute_gate (
     .clk     (clk),
     .enable  (load),
-    .scan_en (1'b0),
+    .scan_en (scan_en),
     .gclk    (clk_compute)
   );
 

@@ -3,7 +3,7 @@
 // The input fills pass one's line buffer, and the scheduler gives pass one and
 // pass two a block slot in turn. Each block's window goes to the four tiles
 // on the column bus, and its chain words come back on the return bus to be
-// normalised and averaged. Pass one's result rows fill pass two's line
+// normalized and averaged. Pass one's result rows fill pass two's line
 // buffer, and pass two's rows are held in the row memory and in pass two's
 // ring until the output stream reads them in raster order.
 module nlm_top (
@@ -103,6 +103,7 @@ module nlm_top (
     .pclk          (pclk),
     .presetn       (preset_n),
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (reset_n),
     .commit        (commit),
     .committed     (committed),
@@ -486,7 +487,7 @@ module nlm_top (
 
   assign scan_out = {1'b0, tile_scan[4]};
 
-  // Normaliser and overlap average
+  // Normalizer and overlap average
   logic [7:0] restored;
   logic [7:0] landed_sequence;
   logic [8:0] landed_cx;

@@ -64,6 +64,7 @@ module cfg_tb;
     .pclk          (pclk),
     .presetn       (presetn),
     .clk           (clk),
+    .scan_en       (1'b0),
     .rst_n         (rst_n),
     .commit        (commit),
     .committed     (committed),
@@ -410,7 +411,7 @@ module cfg_tb;
         if (phase == 0) begin
           logic [31:0] unused;
           logic        error;
-          apb_access(1'b1, 8'h00, 32'h1, 1'b1, unused, error);
+          apb_access(1'b1, 8'h00, 32'h1, 1'b0, unused, error);
           check(!error, "first-cycle commit refused");
           wait_settled();
           check(compute_set() == reset_set, $sformatf("first-cycle commit after presetn at cycle %0d", offset));

@@ -34,9 +34,10 @@ done
 
 echo "== synthesis check"
 # Both copies in cfg_sync must map to 64 flops without reset or enable, and
-# nothing may become a latch.
+# nothing may become a latch. In apb_regs only the response flops (error,
+# commit decision and the 32 read bits at most) go without reset.
 check_cfg_sync='select -assert-count 64 t:$_DFF_P_'
-check_apb_regs='select -assert-none t:$_DFF_P_ t:$_DFFE_PP_'
+check_apb_regs='select -assert-max 34 t:$_DFF_P_; select -assert-none t:$_DFFE_PP_'
 for top in apb_regs cfg_sync; do
   check=check_$top
   yosys -q -l "$build/synth_$top.log" -p "
