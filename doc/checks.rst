@@ -1,0 +1,243 @@
+Netlist checks
+==============
+
+Two checks of our own run on the netlists that the flow writes, beside the
+testbenches on the RTL. The scan shift simulation shifts patterns through the
+stitched chains of a placed stage. The four-state simulation starts the
+synthesized netlist with every register unknown and looks for X or Z on the
+control outputs once the resets have been applied. Each check takes the level
+as its argument, prints one summary line and exits with 0 only on a pass:
+
+.. code-block:: sh
+
+   scripts/scan_shift/run.sh nlm_tile
+   scripts/four_state/run.sh nlm_tile
+
+Both work in ``build/checks/<level>/``. With ``--self-test`` before the level,
+each one runs on bad copies of the netlist instead and passes only if every bad
+copy fails. A missing tool, PDK file or netlist is reported as a failure.
+
+Scan shift simulation
+---------------------
+
+What it runs
+~~~~~~~~~~~~
+
+OpenROAD writes the Verilog netlist of the newest stage that has a stamp and
+stitched chains, taking the stages in the order in which ``flow/run.sh`` runs
+them. A stage whose ``scan_out`` ports are still driven by tie cells comes
+before stitching and is skipped. For ``nlm_top`` the tile's netlist is written
+in the same way, and each hardened tile is entered through its own chains.
+
+``chains.py`` traces every chain from ``scan_in[k]`` through the ``SCD`` pins of
+the scan flops to ``scan_out[k]``. Buffers and inverters on a link are followed.
+A hardened tile is entered at its ``scan_in[k]`` pin and left at its
+``scan_out[k]`` pin with the length of the tile's chain ``k``. A constant
+propagation over the liberty functions of the cells then gives every pin value
+in shift mode (``scan_en`` and ``test_mode`` at 1). The static checks are:
+
+=========================  ====================================================
+check                      fails when
+=========================  ====================================================
+continuity                 a link has no scan input after it, forks, loops or
+                           inverts, or a chain ends on another ``scan_out`` bit
+drivers                    a net has more than one driver
+flop count                 a flop is not a scan flop, or a latch is present
+coverage                   a scan flop or a tile chain is on no chain, or on two
+balance                    a chain holds fewer or more of its clock's flops
+                           than an even split gives (``floor`` or ``ceil``)
+scan enable                ``SCE`` of a scan flop does not follow ``scan_en``
+resets in shift            a reset or set pin is active with every reset high
+clocks                     a clock pin does not reach a port through buffers
+                           and open clock gates, a chain mixes clocks, or a
+                           flop is clocked on the falling edge
+chain ends                 a chain ends on a synchronizer's first stage
+=========================  ====================================================
+
+Verilator then simulates the netlist in shift mode with cell models that Yosys
+builds from the liberty (``read_liberty``) and a latch model for the two clock
+gates, which Yosys cannot build from their state table. The kit's own Verilog
+models are not used here because, in Icarus, they lose bits behind a clock tree
+until ``Q`` has a delay. Both clocks run at 40 ns, each chain's input is
+changed and its output sampled at its own clock's falling edge, and every other
+input is held at 0. The run has four kinds of phase:
+
+=================  =================  ========================================
+phase              cycles             resets
+=================  =================  ========================================
+reset              8                  all low
+shift              longest + 128      all high
+``rst_n`` low      longest + 128      ``rst_n`` low, the others high
+``presetn`` low    longest + 128      ``presetn`` low (top only)
+shift again        longest + 128      all high
+=================  =================  ========================================
+
+The pattern of each chain is random with runs of 12 to 40 zeros, and it starts
+with 24 zeros followed by ones. Every flop on a chain, the synchronizer flops
+included, therefore holds both values during the first shift phase. A model of
+each chain gives the expected output of every cycle, and the simulation must
+match it bit for bit. In the shift phases the output is the input delayed by
+exactly the chain's length. In the first shift phase only the cycles after the
+chain has been filled are compared, because the flops without a reset start
+from random values.
+
+Resets in shift mode
+~~~~~~~~~~~~~~~~~~~~
+
+Every ``reset_sync`` passes its raw reset straight through when ``test_mode`` is
+1 (*NLM filter design review*, DR5). A reset held low in shift mode therefore
+holds every flop with an asynchronous reset in its domain at 0 for the whole
+phase. A chain then shifts normally only behind its last such flop, and nothing
+that enters at ``scan_in`` reaches ``scan_out``. The check takes the held flops
+from the constant propagation and requires the output to be what the chain
+gives with those flops at 0. In the tile with ``rst_n`` low, 46 of the 4117
+flops are held:
+
+=====  ======  =====  ===================
+chain  length  held   flops passed at end
+=====  ======  =====  ===================
+0      1029    7      362
+1      1029    22     6
+2      1029    15     363
+3      1030    2      374
+=====  ======  =====  ===================
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The models have no delays, so setup and hold on the chain links are left to
+static timing in the ``shift`` mode. No capture cycle is simulated, and the
+data inputs never change. Memories are simulated with their models but are on
+no chain. The netlist of the stage is checked, not the layout, and a stage
+written before clock tree synthesis has no clock buffers to follow.
+
+Bad inputs
+~~~~~~~~~~
+
+``--self-test`` first requires the unchanged netlist to pass, then checks two
+bad copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - seen as
+   * - the ``SCD`` pin of the middle flop of chain 1 tied low
+     - "chain 1: broken after ...", from the trace
+   * - the ``test_mode`` select of the cell behind the reset synchronizer tied
+       low
+     - static errors, and with them overruled, hundreds of wrong bits on
+       every chain that holds a flop with a reset
+
+The second copy is the design before DR5 was fixed. Zeros shifted through the
+synchronizer reset the tile's control flops, and the simulation shows it.
+
+Results
+~~~~~~~
+
+=========  ==================  =================================  ========
+level      stage               result                             run time
+=========  ==================  =================================  ========
+nlm_tile   ``8_detail_place``  pass, chains of 1029, 1029, 1029,  27 s
+                               1030 flops
+nlm_tile   self-test           pass                               65 s
+nlm_top    ``8_detail_place``  fail                               4 s
+=========  ==================  =================================  ========
+
+The top fails for two reasons. The netlist drives ``scan_out[3:0]`` twice,
+because the nets that buffered the tiles' chain outputs to those ports before
+stitching are left in place and keep the ports' names. With those four buffers
+removed from a copy of the netlist, the chains are 4838, 4839, 4838 and 4843
+flops through the four tiles and 74 on ``pclk``, and chains 1 to 3 match in
+every phase. Chains 0 and 4 then fail on the 64 flops behind the clock gates of
+``cfg_sync``, whose test enable is tied to 0 (*Configuration registers and
+transfer*, Clock gates and scan).
+
+Four-state reset simulation
+---------------------------
+
+What it runs
+~~~~~~~~~~~~
+
+Icarus (``-g2012``) simulates the synthesized netlist of the level with the
+kit's cell models and, where memories are present, their models with
+``FUNCTIONAL`` defined. The top uses the tile's synthesized netlist for its
+hardened tiles. The same testbench then runs on the RTL if Icarus can read it.
+
+Icarus starts every register at X. The resets start unknown and fall at 0.5 ns,
+before the first clock edge. Each is released at the falling edge after four
+rising edges of its own clock, the minimum length in *NLM filter interface*,
+section Resets. Data buses are X while they carry nothing, and the other inputs
+are held at known values. The control outputs are sampled as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - sampled
+   * - ``col_out_valid``, ``col_out_first`` (tile)
+     - every ``clk`` falling edge
+   * - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+       (top)
+     - every ``clk`` falling edge
+   * - ``apb_pready``, ``apb_pslverr`` (top)
+     - every ``pclk`` falling edge
+   * - ``apb_prdata`` (top)
+     - in the access phase of a read
+   * - all of the above except ``apb_prdata``
+     - at 1.5 ns, in reset
+
+The sample in reset checks that the resets act asynchronously. After the
+release the tile gets two blocks of seven beats. The top gets reads of the four
+registers and of one unmapped address, a commit of an 8 x 8 frame and the frame
+itself, with ``m_axis_tready`` high. A run passes with no X or Z in any sample
+and with the stimulus seen at the outputs (14 beats from the tile, the 8 beats
+and one frame start from the top). A watchdog ends a stuck top run at 60 us.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+Data outputs are not checked, and a reset is never applied in the middle of a
+frame. Icarus does not support the kit models' specify blocks and runs them
+without delays. Gate models are pessimistic for X, so a failure must be traced
+to its flop before it is taken as a design fault. ``rtl/top`` cannot be read by
+Icarus (``inside`` and concurrent assertions), so the top runs on its netlist
+only.
+
+Bad inputs
+~~~~~~~~~~
+
+``--self-test`` first requires the unchanged netlist to pass. It then makes
+one copy for every reset synchronizer, with the synchronizer's output left
+floating, and one in which the flop nearest to a control output loses its
+reset. On the tile both copies fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - seen as
+   * - output of ``u_reset_sync.stage2`` floating
+     - X in reset, X on ``col_out_valid`` in 14 samples, no beat out
+   * - reset of ``col_out_valid`` tied off
+     - X in reset
+
+On the top the same copies are made for ``u_preset_sync``, ``u_reset_sync``
+and ``u_stream_in.count[0]``. Each of them failed in a run where
+``m_axis_tlast`` and ``m_axis_tuser`` were left out of the samples.
+
+Results
+~~~~~~~
+
+=========  =======================  =====================================  ========
+level      netlist                  result                                 run time
+=========  =======================  =====================================  ========
+nlm_tile   ``1_synth``              pass on the netlist and on the RTL     4 s
+nlm_tile   self-test                pass                                   9 s
+nlm_top    ``1_synth``              fail, RTL not run                      27 s
+=========  =======================  =====================================  ========
+
+On the top, ``m_axis_tlast`` and ``m_axis_tuser`` are X from the reset until
+the first output beat. They are read from the head of the output queue of
+``stream_out``, whose entries have no reset, while ``m_axis_tvalid`` is low.
+Without those two outputs in the samples the top netlist passes.
