@@ -18,7 +18,7 @@ module block_tags (
   input  logic [3:0]  issue_slot,
   input  logic [71:0] centre,
 
-  // Normaliser port, four slots back
+  // Normalizer port, four slots back
   output logic        norm_valid,
   output logic        norm_enable,
   output logic [71:0] norm_centre,

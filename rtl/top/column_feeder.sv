@@ -5,7 +5,7 @@
 // the seven rows of the window are picked out of the twelve ring rows, with
 // the frame edges clamped, and one more cycle adds the reciprocal of every
 // pixel, so beat c of the block reaches u_tile0 in cycle c + 5 of the slot.
-// The 3x3 centre of the window is kept for the normaliser.
+// The 3x3 centre of the window is kept for the normalizer.
 module column_feeder (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Normaliser
+// Normalizer
 //
 // Each cycle one chain word leaves the capture register, and we add the
 // centre term wmax * a_p to form N_p and D. The restored pixel

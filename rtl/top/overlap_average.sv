@@ -122,57 +122,64 @@ module overlap_average (
   end
 
   // Sums
-  // The addend for the next pixel is prepared one cycle ahead from the right
-  // column of the previous block, the partial sum from the row memory and
-  // the rounding offset, so only one adder follows the divider.
+  // The addend of each pixel is prepared ahead: two cycles before the pixel
+  // we pick the right column of the previous block and the rounding offset,
+  // and one cycle before we add the partial sum that the row memory has just
+  // delivered. Only one adder then follows the divider.
   logic [7:0] right [2][3];
-  logic       next_pass;
-  logic [3:0] next_pixel;
-  logic [1:0] next_row;
-  logic [1:0] next_column;
-  logic       next_final;
-  logic [1:0] next_shift;
-  logic [9:0] next_addend;
+  logic       ahead_pass;
+  logic [1:0] ahead_row;
+  logic [1:0] ahead_column;
+  logic       ahead_final;
+  logic [1:0] ahead_shift;
+  logic       early_pass;
+  logic       early_top;
+  logic [8:0] early_addend;
+  logic       early_final;
+  logic [1:0] early_shift;
   logic [9:0] addend;
   logic [1:0] shift;
   logic       final_sum;
   logic [9:0] total;
   logic [7:0] final_value;
 
-  assign next_pass  = step >= 5'd8 && step != 5'd17;
-  assign next_pixel = (step == 5'd17) ? 4'd0 : (next_pass ? 4'(step - 5'd8) : 4'(step + 5'd1));
+  // The pixel position two cycles ahead comes from flops loaded one cycle
+  // earlier still.
+  logic [4:0] lead_phase;
+  logic       lead_pass;
+  logic [3:0] lead_pixel;
 
-  always_comb begin
-    next_row    = 2'd2;
-    next_column = 2'd2;
-    if (next_pixel < 4'd3)
-      next_row = 2'd0;
-    else if (next_pixel < 4'd6)
-      next_row = 2'd1;
-    case (next_pixel)
-      4'd0, 4'd3, 4'd6: next_column = 2'd0;
-      4'd1, 4'd4, 4'd7: next_column = 2'd1;
-      default:          next_column = 2'd2;
+  assign lead_phase = (phase == 5'd17) ? 5'd0 : phase + 5'd1;
+  assign lead_pass  = lead_phase >= 5'd8 && lead_phase != 5'd17;
+  assign lead_pixel = (lead_phase == 5'd17) ? 4'd0 : (lead_pass ? 4'(lead_phase - 5'd8) : 4'(lead_phase + 5'd1));
+
+  always_ff @(posedge clk) begin
+    ahead_pass   <= lead_pass;
+    ahead_row    <= (lead_pixel < 4'd3) ? 2'd0 : ((lead_pixel < 4'd6) ? 2'd1 : 2'd2);
+    case (lead_pixel)
+      4'd0, 4'd3, 4'd6: ahead_column <= 2'd0;
+      4'd1, 4'd4, 4'd7: ahead_column <= 2'd1;
+      default:          ahead_column <= 2'd2;
     endcase
   end
 
-  assign next_final = !(next_row == 2'd2 && !block_last_row[next_pass]);
-  assign next_shift = 2'(next_column == 2'd0) + 2'(next_row == 2'd0);
+  assign ahead_final = !(ahead_row == 2'd2 && !block_last_row[ahead_pass]);
+  assign ahead_shift = 2'(ahead_column == 2'd0) + 2'(ahead_row == 2'd0);
 
-  always_comb begin
-    next_addend = 10'd0;
-    if (next_column == 2'd0)
-      next_addend = next_addend + {2'b00, right[next_pass][next_row]};
-    if (next_row == 2'd0)
-      next_addend = next_addend + {1'b0, next_pass ? row_read_data[17:9] : row_read_data[8:0]};
-    if (next_final && next_shift != 2'd0)
-      next_addend = next_addend + (10'd1 << (next_shift - 2'd1));
+  always_ff @(posedge clk) begin
+    early_pass   <= ahead_pass;
+    early_top    <= ahead_row == 2'd0;
+    early_final  <= ahead_final;
+    early_shift  <= ahead_shift;
+    early_addend <= ((ahead_column == 2'd0) ? {1'b0, right[ahead_pass][ahead_row]} : 9'd0) +
+                    ((ahead_final && ahead_shift != 2'd0) ? (9'd1 << (ahead_shift - 2'd1)) : 9'd0);
   end
 
   always_ff @(posedge clk) begin
-    addend    <= next_addend;
-    shift     <= next_shift;
-    final_sum <= next_final;
+    addend    <= {1'b0, early_addend} +
+                 (early_top ? {1'b0, early_pass ? row_read_data[17:9] : row_read_data[8:0]} : 10'd0);
+    shift     <= early_shift;
+    final_sum <= early_final;
   end
 
   assign total       = {2'b00, restored} + addend;
@@ -254,8 +261,6 @@ module overlap_average (
     endcase
   end
 
-  // The partial sums for a block's top row are read three to one steps
-  // before its first pixel, while the block is still on the tag port.
   function automatic logic column_exists(logic [1:0] position, logic first_col, logic last_col);
     case (position)
       2'd0:    return !first_col;
@@ -265,6 +270,8 @@ module overlap_average (
   endfunction
 
   // Row memory access
+  // The partial sums for a block's top row are read three to one steps
+  // before its first pixel, while the block is still on the tag port.
   logic       row_valid;
   logic       row_held;
   logic       row_partial;
@@ -429,6 +436,19 @@ module overlap_average (
       hold_last_row <= block_last_row[1];
     end
 
+  logic [7:0] lane_top;
+  logic [7:0] lane_middle;
+  logic [7:0] lane_bottom;
+
+  assign lane_top    = top[lane_pass][lane_column];
+  assign lane_middle = middle[lane_pass][lane_column];
+  assign lane_bottom = bottom[lane_pass][lane_column][7:0];
+
+  for (genvar j = 0; j < 12; j++) begin : g_lane
+    assign ring_write_data[8 * j +: 8] = (lane_source[j] == 2'd0) ? lane_top :
+                                         (lane_source[j] == 2'd1) ? lane_middle : lane_bottom;
+  end
+
   for (genvar m = 0; m < 3; m++) begin : g_ring_write
     assign ring_write[m] = ring_write_mask[32 * m +: 32] != 32'd0;
   end
@@ -462,6 +482,6 @@ module overlap_average (
   // Only the block before a pause is ever held back, and it is written before
   // the next block's results arrive.
   assert property (@(posedge clk) disable iff (!rst_n) !(defer && (hold[0] || hold[1]) && !held_back));
-  assert property (@(posedge clk) disable iff (!rst_n) !(block_valid[1] && step == 5'd8 && (hold[0] || hold[1])));
+  assert property (@(posedge clk) disable iff (!rst_n) !(late_valid && step == 5'd8 && (hold[0] || hold[1])));
 
 endmodule

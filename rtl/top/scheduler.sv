@@ -87,6 +87,9 @@ module scheduler (
   assign pass2_next_cx = cx2;
   assign pass2_frame = frame2[1:0];
 
+  // Edge flags of the next block of each pass, one cycle behind its position.
+  // A position only moves in a decision cycle, and the next decision is a
+  // whole period away.
   logic first_col1;
   logic last_col1;
   logic first_row1;
@@ -96,14 +99,27 @@ module scheduler (
   logic first_row2;
   logic last_row2;
 
-  assign first_col1 = cx1 == 8'd0;
-  assign last_col1  = {1'b0, cx1} == pass1_width - 9'd2;
-  assign first_row1 = cy1 == 12'd0;
-  assign last_row1  = {1'b0, cy1} == pass1_height - 13'd2;
-  assign first_col2 = cx2 == 8'd0;
-  assign last_col2  = {1'b0, cx2} == pass2_width - 9'd2;
-  assign first_row2 = cy2 == 12'd0;
-  assign last_row2  = {1'b0, cy2} == pass2_height - 13'd2;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_col1 <= 1'b0;
+      last_col1  <= 1'b0;
+      first_row1 <= 1'b0;
+      last_row1  <= 1'b0;
+      first_col2 <= 1'b0;
+      last_col2  <= 1'b0;
+      first_row2 <= 1'b0;
+      last_row2  <= 1'b0;
+    end else begin
+      first_col1 <= cx1 == 8'd0;
+      last_col1  <= {1'b0, cx1} == pass1_width - 9'd2;
+      first_row1 <= cy1 == 12'd0;
+      last_row1  <= {1'b0, cy1} == pass1_height - 13'd2;
+      first_col2 <= cx2 == 8'd0;
+      last_col2  <= {1'b0, cx2} == pass2_width - 9'd2;
+      first_row2 <= cy2 == 12'd0;
+      last_row2  <= {1'b0, cy2} == pass2_height - 13'd2;
+    end
+  end
 
   // Pass one readiness
   // From its third block row on, pass two reads the top two rows of its
@@ -160,11 +176,13 @@ module scheduler (
   assign ready2      = frame2_live && rows_ready2 && held_free2;
 
   // Decisions
-  // Readiness is registered a cycle ahead of each decision. A pass's own
-  // position does not move in between, and every other pointer only ever
-  // frees more, so the older view is safe.
+  // Readiness is registered through two flops ahead of each decision. A
+  // pass's own position does not move in between, and every other pointer
+  // only ever frees more, so the older view is safe.
   logic decide1;
   logic decide2;
+  logic ready1_late;
+  logic ready2_late;
   logic ready1_early;
   logic ready2_early;
   logic go1;
@@ -172,11 +190,15 @@ module scheduler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready1_late  <= 1'b0;
+      ready2_late  <= 1'b0;
       ready1_early <= 1'b0;
       ready2_early <= 1'b0;
     end else begin
-      ready1_early <= ready1;
-      ready2_early <= ready2;
+      ready1_late  <= ready1;
+      ready2_late  <= ready2;
+      ready1_early <= ready1_late;
+      ready2_early <= ready2_late;
     end
   end
 

@@ -59,6 +59,8 @@ module stream_in (
   logic        opens;
   logic        keeps;
   logic        row_end;
+  logic        at_last_beat;
+  logic        at_last_row;
 
   assign space      = count != 2'd2;
   assign entry_free = (frames_in - frames_out) != 3'd4;
@@ -78,9 +80,6 @@ module stream_in (
 
   // The end-of-row and end-of-frame flags are kept in flops for the next
   // beat, so that s_axis_tvalid only steers a few muxes.
-  logic at_last_beat;
-  logic at_last_row;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame     <= 1'b0;

@@ -142,8 +142,8 @@ module stream_out (
               end
             end
             default: begin
-              // Row H-1 ends the frame; the next frame's row 0 sits in the
-              // slot just above it
+              // Row H-1 ends the frame, and the next frame's row 0 sits in
+              // the slot just above it.
               row             <= 13'd0;
               kind            <= EVEN;
               sequence_number <= sequence_number + 8'd1;
@@ -259,8 +259,10 @@ module stream_out (
 
   assign m_axis_tvalid = queued != 2'd0;
   assign m_axis_tdata  = queue[head][63:0];
-  assign m_axis_tlast  = queue[head][64];
-  assign m_axis_tuser  = queue[head][65];
+  // The queue entries have no reset, so the flags are gated to stay known
+  // while the queue is empty after a reset.
+  assign m_axis_tlast  = m_axis_tvalid && queue[head][64];
+  assign m_axis_tuser  = m_axis_tvalid && queue[head][65];
 
   // Invariants
   // The reservation is the credit for the queue, so a push always finds room.

@@ -4,7 +4,9 @@
 # TILE_MODEL=file.sv replaces rtl/tile with a model of nlm_tile.
 # The clock gate is simulated with a plain latch model, because Verilator
 # misses the first edge of the kit's UDP latch.
-# RUN_ARGS adds plusargs to every run, for example "+ready=60 +gaps=30".
+# Each case runs twice, with an always-ready sink and then with input gaps,
+# random output stalls and one long stall. RUN_ARGS replaces the two runs by
+# one run with the given plusargs, for example "+ready=60 +gaps=30".
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -47,19 +49,28 @@ fi
 
 passed=0
 failed=0
+if [ -n "${RUN_ARGS:-}" ]; then
+  settings=("$RUN_ARGS")
+else
+  settings=("" "+ready=60 +gaps=30 +stall_at=20 +stall_cycles=800 +seed=2")
+fi
 for case_file in "$@"; do
   name=$(basename "$case_file" .hex)
-  # shellcheck disable=SC2086
-  if "$build/obj/Vtop_smoke_tb" +case="$case_file" ${RUN_ARGS:-} \
-       +verilator+rand+reset+2 > "$build/$name.log" 2>&1 &&
-     grep -q '^PASS' "$build/$name.log"; then
-    passed=$((passed + 1))
-    echo "pass $name: $(grep -h '^rate' "$build/$name.log" | tail -1)"
-  else
-    failed=$((failed + 1))
-    echo "fail $name:"
-    grep -E 'FAIL|Assertion|Error' "$build/$name.log" | head -8
-  fi
+  for index in "${!settings[@]}"; do
+    log="$build/$name.$index.log"
+    # shellcheck disable=SC2086
+    if "$build/obj/Vtop_smoke_tb" +case="$case_file" ${settings[$index]} \
+         +verilator+rand+reset+2 > "$log" 2>&1 &&
+       grep -q '^PASS' "$log"; then
+      passed=$((passed + 1))
+      echo "pass $name ${settings[$index]}"
+      grep -h '^rate' "$log" | sed 's/^/  /' || true
+    else
+      failed=$((failed + 1))
+      echo "fail $name ${settings[$index]}"
+      grep -E 'FAIL|Assertion|Error' "$log" | head -8 || true
+    fi
+  done
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -369,70 +369,9 @@ module top_smoke_tb;
                dut.u_scheduler.held_free2);
   end
 
-  // Window check against the input and pass-one images of frame 0, with
-  // +images=FILE (written by a debug script)
-  int image_width = 0;
-  int image_height = 0;
-  int image [2][64][256];
-  int block_cx [2];
-  int block_cy [2];
-  int block_frame [2];
-  int window_errors = 0;
-
-  task automatic load_images(string path);
-    int fd;
-    fd = $fopen(path, "r");
-    void'($fscanf(fd, "%d %d", image_width, image_height));
-    for (int k = 0; k < 2; k++)
-      for (int y = 0; y < image_height; y++)
-        for (int x = 0; x < image_width; x++)
-          void'($fscanf(fd, "%d", image[k][y][x]));
-    $fclose(fd);
-  endtask
-
-  always @(negedge clk) begin
-    if (image_width != 0) begin
-      if (dut.phase == 1 || dut.phase == 10) begin
-        block_cx[dut.phase == 10]    = dut.issue_cx;
-        block_cy[dut.phase == 10]    = dut.issue_cy;
-        block_frame[dut.phase == 10] = dut.issue_pass ? dut.u_scheduler.frame2 : dut.u_scheduler.frame1;
-      end
-      if (dut.u_column_feeder.select_valid) begin
-        int q;
-        int c;
-        q = (dut.phase >= 4 && dut.phase <= 10) ? 0 : 1;
-        c = dut.u_column_feeder.select_beat;
-        if (block_frame[q] == 0)
-          for (int m = 0; m < 7; m++) begin
-            int x;
-            int y;
-            x = block_cx[q] - 3 + c;
-            y = block_cy[q] - 3 + m;
-            x = x < 0 ? 0 : (x > image_width - 1 ? image_width - 1 : x);
-            y = y < 0 ? 0 : (y > image_height - 1 ? image_height - 1 : y);
-            if (dut.u_column_feeder.select_pixel[m] != image[q][y][x] && window_errors < 20) begin
-              $display("%0d window pass %0d block %0d,%0d pixel (%0d,%0d): got %0d want %0d", cycle, q + 1,
-                       block_cx[q], block_cy[q], x, y, dut.u_column_feeder.select_pixel[m], image[q][y][x]);
-              window_errors++;
-            end
-          end
-      end
-    end
-  end
-
-  always @(negedge clk)
-    if (debug && cycle > 320 && cycle < 350)
-      $display("%0d step %0d bv %b %b mid %h restored %h pass %b", cycle, dut.u_overlap_average.step,
-               dut.u_overlap_average.block_valid[0], dut.u_overlap_average.block_valid[1],
-               dut.u_overlap_average.middle[0][1], dut.restored, dut.u_overlap_average.pass);
-    if (debug && cycle < 1300 && dut.ring_write != 0)
-      $display("%0d ringwrite %b addr %0d mask %h data %h", cycle, dut.ring_write, dut.ring_address,
-               dut.ring_write_mask, dut.ring_write_data);
-
   // Main
   initial begin
     string path;
-    string image_path;
     debug = $test$plusargs("debug");
     idle_trace = $test$plusargs("idle");
     if (!$value$plusargs("case=%s", path)) begin
@@ -445,8 +384,6 @@ module top_smoke_tb;
     void'($value$plusargs("timeout=%d", timeout));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall_at=%d", stall_at));
-    if ($value$plusargs("images=%s", image_path))
-      load_images(image_path);
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
     void'($urandom(seed));
     load_case(path);
