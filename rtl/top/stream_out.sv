@@ -206,8 +206,9 @@ module stream_out (
   assign push  = read2 && done2;
 
   always_ff @(posedge clk)
-    if (read2 && !done2)
-      assembly[8 * pixel2 +: 8] <= value;
+    for (int b = 0; b < 7; b++)
+      if (read2 && !done2 && pixel2 == b)
+        assembly[8 * b +: 8] <= value;
 
   // Reservations: a beat holds its place from its start until its push
   always_ff @(posedge clk or negedge rst_n) begin
