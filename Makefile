@@ -57,3 +57,8 @@ clean-tile:
 
 clean-top:
 	rm -rf build/nlm_top
+
+# Continuous integration: the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
