@@ -34,14 +34,6 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$on_pclk -max 10.0 $apb_outputs
 set_output_delay {*}$on_pclk -min 0.0 $apb_outputs
 
-# The requester drives PSEL, PWRITE, PADDR and PWDATA in the setup phase and
-# holds them through the access phase, and PRDATA and PSLVERR are sampled only
-# at the end of the access phase, since PREADY is always 1. Paths from these
-# inputs to the read outputs therefore get two pclk cycles.
-set apb_request [get_ports {apb_psel apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_multicycle_path 2 -setup -from $apb_request -to $apb_outputs
-set_multicycle_path 1 -hold -from $apb_request -to $apb_outputs
-
 # Test controls, held by case analysis in the sign-off modes
 set_input_delay {*}$on_clk -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$on_clk -min 0.0 [get_ports {scan_en test_mode}]

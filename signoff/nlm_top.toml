@@ -28,3 +28,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after synthesis"
+
+# Port budgets in scan shift: the functional delays against the 40 ns period
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports: a quarter of the period of the chain's clock
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+modes = ["func"]
+input_ns = [0.0, 1.879]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 1.879]
+
+[[timing.port]]
+name = ["scan_in[4]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out[4]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
