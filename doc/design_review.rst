@@ -111,3 +111,55 @@ Findings of the plan review
      - The port budgets count from the mean clock arrival at the port
        registers, so the insertion delay does not enter them.
      - sign-off timing (port budgets)
+
+Findings of the second plan review
+----------------------------------
+
+A second read of the plan against the requirements gave four more cases.
+Each is settled in the specification or the interface document and covered
+by a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 256 x 512 frames back to back, the last block row leaves rows H-2
+       and H-1 in the row memory while the next frame's first output block row
+       wants the same fields. Either row H-1 is lost, or pass two waits about
+       238 cycles a frame, which gives 29.547 Mpixel/s against 29.55.
+     - serious
+     - The output pass writes its even rows into pass two's ring and row H-1
+       into the slot of row H-3, and pass one reuses a slot only after the
+       output has read it. The next frame's output pass starts in the next
+       slot (256 x 512 back to back: 4.5000 cycles a pixel).
+     - ``workload`` (256-wide frames back to back, rate across the frame
+       boundary)
+   * - R2
+     - With H = 8 and a stalled output, frames 0 to 3 can all be live, and a
+       table of three descriptors gives frame 0's last rows frame 3's width.
+     - serious
+     - Four descriptor entries, and ``s_axis_tready`` stays low on a
+       ``tuser`` beat while none is free.
+     - ``frames`` (H = 8 and 10 with a different width each, long stall)
+   * - R3
+     - After power-on the compute side asks for a copy of a set that was never
+       written, opens the input and starts a frame with a random size.
+     - serious
+     - ``COMMITTED`` is cleared by ``presetn`` and set by the first accepted
+       commit, a copy request is served only while it is set, and the input
+       stays closed until a set is loaded.
+     - ``apb`` (a source sending frames before the first commit)
+   * - R4
+     - A second commit during a transfer is either queued or lost, so the
+       registers can read a set that never applies.
+     - minor
+     - A commit during any transfer, the copy after ``rst_n`` included,
+       returns ``apb_pslverr`` and has no effect, and ``STATUS.BUSY`` shows
+       the transfer.
+     - ``apb``, ``resets``
