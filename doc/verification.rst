@@ -57,8 +57,8 @@ Runs
 ----
 
 The runs below are the bench's plusargs entries. The sign-off tool adds
-``+period_ns`` to each. Together they take about 300,000 ``clk`` cycles, and
-under 3 s with Verilator on the RTL.
+``+period_ns`` to each. Together they take about 570,000 ``clk`` cycles, and
+about 4 s with Verilator on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +68,8 @@ under 3 s with Verilator on the RTL.
      - what it covers and checks
      - review finding
    * - ``+test=workload``
-     - One 64x32 frame with the source always valid and the sink always ready, bit-exact. Prints ``FIGURE mpixels_per_s``, measured over output rows 8 to 23 (16 whole rows, in steady state), and ``FIGURE cycles`` for the whole run.
-     - DR1
+     - One 64x32 frame with the source always valid and the sink always ready, bit-exact. Prints ``FIGURE mpixels_per_s``, measured over output rows 8 to 23 (16 whole rows, in steady state), and ``FIGURE cycles`` up to the end of that frame. Then the three 256x16 frames of the ``boundary`` case back to back in the same way, bit-exact. From the first beat of row 8 of one frame to that of the next, every span must take 4.5 cycles a pixel within 0.05% and reach 29.55 Mpixel/s. The rate of each span is printed as an ``INFO`` line.
+     - DR1, frame-boundary rate
    * - ``+test=basic +seed=1``
      - 16x8, bit-exact with random input gaps, then again with short output stalls.
      - DR1
@@ -89,10 +89,10 @@ under 3 s with Verilator on the RTL.
      - 16x8 constant and 16x8 zero frames, as above.
      - DR9
    * - ``+test=stalls +seed=7``
-     - Four 32x16 frames back to back with random output stalls and two stalls of 1000 cycles, bit-exact. The input must be held for at least 100 cycles in a row during a long stall.
-     - DR3
+     - Four 32x16 frames back to back with random output stalls and two stalls of 1000 cycles, bit-exact. The input must be held for at least 100 cycles in a row during a long stall. Then ten 32x16 frames, the 64x32 frame and a 256x8 frame with 26 long stalls, each starting at a random column of an odd row and lasting ``9 W + 300`` to ``9 W + 400`` cycles, bit-exact. The run passes global row 256.
+     - DR3, pause in the middle of a row
    * - ``+test=frames +seed=8``
-     - The seven frames of the ``frames`` case (256x8, 8x8, 256x8, 8x10, 16x8, 24x10, 8x8) back to back with a new set committed between frames, then the same frames in reverse order with a 3000-cycle output stall after the fourth beat. At least three frames must be in flight at once during the stall. The time from the first ``tuser`` to the last beat is printed for information.
+     - The seven frames of the ``frames`` case (256x8, 8x8, 256x8, 8x10, 16x8, 24x10, 8x8) back to back with a new set committed between frames, then the same frames in reverse order with a 3000-cycle output stall after the fourth beat. At least three frames must be in flight at once during the stall. The time from the first ``tuser`` to the last beat is printed for information. Then the ten frames of the ``mixed`` case, each of its own width and 8 or 10 rows high, some with a pass off, with short output stalls, a 4000-cycle stall three beats before the end of the first frame and a 2500-cycle stall in row 3 of the fourth. Four frames must be in flight at once.
      - DR4, four live descriptors
    * - ``+test=resets +seed=9``
      - Each reset alone in mid-traffic, both together, a reset in every cycle of a configuration transfer, and accesses in the first cycle after each reset (see below).
@@ -129,6 +129,13 @@ must be accepted, then opens the input for a bit-exact frame.
 Both resets together in mid-traffic drop the frames, reset the registers and
 close the input until a commit. The first APB access, a write in the first
 ``pclk`` cycle after ``presetn`` ends, must take effect.
+
+``rst_n`` is then asserted 0 to 17 cycles after the second output beat of a
+32x16 frame, one period of the schedule, while both passes have blocks in the
+tiles. Each fresh frame after it is taken in turn from 32x12 with pass two
+off, 16x8 with pass one off, 16x8 with both off and 16x8 with both on, and
+must come out bit-exact with nothing of the dropped frame before it. The same
+four frames are finally sent alone, each after 1500 idle cycles.
 
 For the transfer sweeps, two sets are used. Set A is 8x10 with both passes off,
 and set B is the ``basic`` frame (16x8, both passes on). The input is always the
@@ -186,7 +193,14 @@ reading given here.
 - After ``rst_n`` alone in a transfer, both the old and the new set are
   accepted, although the compute domain can only copy the new one.
 - When a descriptor entry is freed is not stated, so the bench does not bound
-  the number of frames in flight from above.
+  the number of frames in flight from above. It counts a frame from its
+  ``tuser`` beat to its last output beat, and four such frames must be seen at
+  once in the ``frames`` run.
+- The specification asks for no idle slot in steady state and lets frames
+  follow one another with no gap. We read this to include frame ends when the
+  source is always valid and the sink always ready, so from row 8 of one
+  256x16 frame to row 8 of the next must take exactly 4.5 cycles a pixel. The
+  0.05% margin is half of what one idle slot per pass and frame would cost.
 
 Running the bench
 -----------------
@@ -202,3 +216,62 @@ A bench that cannot fail proves nothing, so it was seen to fail on a copy of the
 case files with one expected word changed, on a truncated case file and on a
 missing one. It was also run against a behavioural model of ``nlm_top`` with 14
 deliberate faults, each of which at least one run caught.
+
+Mutants that survive
+--------------------
+
+The sign-off mutant runs of ``nlm_top`` and ``nlm_tile`` use this bench. The
+stalls in the middle of odd rows catch the mutant that never holds back the two
+columns of a block before a pause (``defer`` stuck at 0 in the overlap
+average). Six mutants still pass every run. To look for anything else they
+might change, a copy of the bench that prints every input and output transfer
+was built against the design files of the mutant runs. Shuffled sequences of
+all case frames (222 global rows) were sent with and without input gaps, with
+the sink always ready and with output stalls of up to 40, 300 and 2000 cycles:
+16 sequences for each top mutant, four more of 444 rows for the ring check, and
+four for each tile mutant with passes off in the first two frames after
+power-on. Flops started at all ones, and once at random. In all of these and in
+the 12 runs, every transfer of every mutant came in the same cycle with the
+same data as in the unchanged design. We found nothing at the ports that the
+documents require and these mutants break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - why the ports cannot show it
+   * - enable of memory 1 of pass two's line buffer always on
+       (``rtl/top/line_buffer.sv:21``)
+     - The macro then reads in cycles where it would be idle. A read changes no
+       stored word, and read data is only taken in the cycle after a planned
+       read, so only power changes.
+   * - ``release_gap == 8'hff`` inverted in pass one's ring check
+       (``rtl/top/scheduler.sv:151``)
+     - Pass one writes the odd and the even row of a column together. The even
+       row's slot holds an output row, which the stream can only have read after
+       pass two has released the row twelve back. The check on that output row is
+       at least as strict as the mutated term in every state we reached, so the
+       term never decides a slot.
+   * - ``col_in_first`` without ``col_in_valid`` from the column feeder
+       (``rtl/top/column_feeder.sv:184``)
+     - A tile starts a block only on ``col_in_valid`` and ``col_in_first``
+       together, so a first flag in an idle or disabled slot is ignored.
+   * - a tile that starts a block on ``col_in_first`` alone
+       (``rtl/tile/nlm_tile.sv:85``)
+     - This is the same guard from the other side. The feeder never raises
+       ``col_in_first`` without ``col_in_valid``, and only the feeder drives the
+       tiles, so a top-level bench cannot reach it. A tile bench that drives the
+       two flags apart would.
+   * - lane sum enabled outside a block (``rtl/tile/nlm_tile.sv:246``)
+     - The lane products must already be zero outside a block. Frames with a pass
+       off right after power-on, after a reset in every cycle of a period and
+       after a long idle all come out exact, and they would not if a tile added
+       anything in those slots.
+   * - ``col_out_valid`` without reset (``rtl/tile/nlm_tile.sv:67``)
+     - The flop is loaded on every ``clk`` edge from the tile's reset input
+       register. ``rst_n`` lasts at least four ``clk`` cycles with the clock
+       running, so the flop is 0 long before the release. Only a clock stopped
+       during reset, which the interface does not allow, would leave it set.
+
+Each of these is listed in ``tb/pending``.

@@ -148,6 +148,18 @@ def cases():
             frame(constant(137, 16, 8), 16, 8, 4, 5),
             frame(constant(0, 16, 8), 16, 8, 3, 3),
         ],
+        "boundary": [
+            frame(ultrasound(115 + k, 256, 16, regions=8), 256, 16, shift1, shift2)
+            for k, (shift1, shift2) in enumerate([(4, 5), (3, 4), (5, 4)])
+        ],
+        "mixed": [
+            frame(ultrasound(120 + k, width, height), width, height, shift1, shift2, en1, en2)
+            for k, (width, height, shift1, shift2, en1, en2) in enumerate([
+                (48, 8, 4, 5, 1, 1), (200, 10, 3, 4, 1, 1), (8, 8, 5, 2, 1, 1),
+                (136, 10, 4, 4, 1, 0), (24, 8, 2, 6, 1, 1), (88, 10, 6, 3, 0, 1),
+                (176, 8, 4, 5, 1, 1), (16, 10, 3, 3, 1, 1), (112, 8, 5, 4, 1, 1),
+                (64, 10, 4, 6, 1, 1)])
+        ],
     }
 
 

@@ -858,6 +858,53 @@ module nlm_top_tb;
                         first_row + rows - 1, rows * frame.width, cycles));
     $display("FIGURE mpixels_per_s %0.2f", rate);
     $display("FIGURE cycles %0d", cycle);
+
+    workload_boundaries();
+  endtask
+
+  // Frames of the boundary case back to back, timed from the first beat of row
+  // 8 of one frame to that of the next, so that every span holds one frame end.
+  task automatic workload_boundaries();
+    case_vectors boundary;
+    int first_rows[$];
+    int rows = 0;
+    real worst_rate = 0.0;
+
+    load_case("boundary", boundary);
+    foreach (boundary.frames[k]) begin
+      first_rows.push_back(rows);
+      rows += boundary.frames[k].height;
+    end
+    watchdog_limit = cycle + 20000;
+    foreach (boundary.frames[k]) watchdog_limit += 6 * 8 * boundary.frames[k].beats();
+    sink_always_ready();
+    row_start_cycles.delete();
+
+    group_begin("workload: back-to-back 256x16 frames bit-exact, sink always ready, source always valid");
+    run_frames(boundary.frames, 0, 1'b0, 1'b0, "boundary");
+    group_end($sformatf("%0d frames", boundary.frames.size()));
+
+    group_begin("workload: 4.5 cycles a pixel across frame boundaries");
+    if (row_start_cycles.size() != rows)
+      fatal($sformatf("%0d row starts seen, expected %0d", row_start_cycles.size(), rows));
+    for (int k = 0; k + 1 < boundary.frames.size(); k++) begin
+      frame_vector frame = boundary.frames[k];
+      frame_vector next = boundary.frames[k + 1];
+      longint cycles = row_start_cycles[first_rows[k + 1] + 8] - row_start_cycles[first_rows[k] + 8];
+      int pixels = frame.width * (frame.height - 8) + next.width * 8;
+      real ideal = 4.5 * pixels;
+      real rate = real'(pixels) / (real'(cycles) * period_ns) * 1000.0;
+      $display("INFO frame boundary %0d to %0d: %0d pixels in %0d cycles, %0.4f cycles a pixel, %0.3f Mpixel/s",
+               k, k + 1, pixels, cycles, real'(cycles) / pixels, rate);
+      if (real'(cycles) > ideal * 1.0005 || real'(cycles) < ideal * 0.9995)
+        error($sformatf("row 8 of frame %0d to row 8 of frame %0d took %0d cycles, expected %0.0f within 0.05%%",
+                        k, k + 1, cycles, ideal));
+      if (rate < 29.55)
+        error($sformatf("%0.3f Mpixel/s from frame %0d to frame %0d, below the 29.55 Mpixel/s goal",
+                        rate, k, k + 1));
+      if (k == 0 || rate < worst_rate) worst_rate = rate;
+    end
+    group_end($sformatf("lowest %0.3f Mpixel/s", worst_rate));
   endtask
 
   task automatic test_case(input string name);
@@ -898,10 +945,55 @@ module nlm_top_tb;
       error($sformatf("the input was held for only %0d cycles in a row during a 1000-cycle output stall",
                       blocked_run_max));
     group_end($sformatf("input held for %0d cycles in a row", blocked_run_max));
+
+    stalls_in_rows(blocks);
+  endtask
+
+  // Long output stalls that start in the middle of odd rows, where the stream
+  // follows pass two closely. Pass two then pauses in the middle of its next
+  // block row for longer than the result latency. With the stalls run before,
+  // the frames here take the global row number past 256.
+  task automatic stalls_in_rows(input case_vectors blocks);
+    case_vectors wide;
+    case_vectors workload;
+    frame_vector frames[$];
+    longint first_beat;
+    int stall_count = 0;
+
+    load_case("wide", wide);
+    load_case("workload", workload);
+    repeat (10) frames.push_back(blocks.frames[0]);
+    frames.push_back(workload.frames[0]);
+    frames.push_back(wide.frames[0]);
+
+    first_beat = output_beats_total;
+    long_stall_at.delete();
+    long_stall_cycles.delete();
+    foreach (frames[k]) begin
+      frame_vector frame = frames[k];
+      int stalls = frame.height / 8 + (frame.width == 256 ? 1 : 0);
+      int spacing = frame.height / stalls;
+      for (int i = 0; i < stalls; i++) begin
+        int row = spacing * i + 2 * random_range(0, spacing / 2 - 1) + 1;
+        int column = random_range(0, frame.row_beats() - 1);
+        long_stall_at.push_back(first_beat + row * frame.row_beats() + column);
+        long_stall_cycles.push_back(9 * frame.width + 300 + random_range(0, 100));
+        watchdog_limit += long_stall_cycles[$];
+        stall_count++;
+      end
+      first_beat += frame.beats();
+      watchdog_limit += 6 * 8 * frame.beats();
+    end
+
+    group_begin("stalls: long output stalls in the middle of odd rows, past 256 global rows");
+    sink_short_stalls(5, 3);
+    run_frames(frames, 0, 1'b0, 1'b0, "stalls in rows");
+    group_end($sformatf("%0d frames, %0d long stalls", frames.size(), stall_count));
   endtask
 
   task automatic test_frames();
     case_vectors vectors;
+    case_vectors mixed;
     frame_vector reversed[$];
     int pixels = 0;
     load_case("frames", vectors);
@@ -926,6 +1018,24 @@ module nlm_top_tb;
     if (live_frames_max < 3)
       error($sformatf("the stall brought only %0d frames in flight at once", live_frames_max));
     group_end($sformatf("up to %0d frames in flight", live_frames_max));
+
+    // The first stall holds the last beat of the first frame back, so that
+    // frame keeps its descriptor while the next three open.
+    load_case("mixed", mixed);
+    foreach (mixed.frames[k]) watchdog_limit += 8 * 8 * mixed.frames[k].beats();
+    group_begin("frames: a new width in every frame, H 8 and 10, stalled output, four descriptors live");
+    live_frames_max = 0;
+    sink_short_stalls(5, 4);
+    long_stall_at = '{output_beats_total + mixed.frames[0].beats() - 3,
+                      output_beats_total + mixed.frames[0].beats() + mixed.frames[1].beats() +
+                      mixed.frames[2].beats() + 3 * mixed.frames[3].row_beats() + 8};
+    long_stall_cycles = '{4000, 2500};
+    watchdog_limit += 6500;
+    run_frames(mixed.frames, 0, 1'b0, 1'b0, "mixed");
+    if (live_frames_max < 4)
+      error($sformatf("the stall brought only %0d frames in flight at once", live_frames_max));
+    group_end($sformatf("%0d frames, up to %0d frames in flight", mixed.frames.size(),
+                        live_frames_max));
   endtask
 
   task automatic test_input();
@@ -1311,6 +1421,56 @@ module nlm_top_tb;
     end
     group_end($sformatf("%0d steps, old set %0d, new set %0d", steps + 1, outcome_count[1][0],
                         outcome_count[1][1]));
+
+    resets_in_blocks(block_frame, basic.frames[0]);
+  endtask
+
+  // rst_n in each cycle of one period while both passes have blocks in the
+  // tiles, each time followed by a frame with one pass off, both off or both
+  // on. Then the same frames alone after a long idle.
+  task automatic resets_in_blocks(input frame_vector victim, input frame_vector basic_frame);
+    case_vectors pass2_off;
+    frame_vector fresh[$];
+    input_job jobs[$];
+    input_job job;
+    int entered;
+
+    load_case("pass2_off", pass2_off);
+    fresh = '{pass2_off.frames[0], pass2_off.frames[1],
+              identity_of(basic_frame, basic_frame.width, basic_frame.height), basic_frame};
+    watchdog_limit = cycle + 18 * 8000 + 4 * 6000;
+    loaded_valid = 1'b0;
+
+    group_begin("resets: rst_n in each cycle of a period with blocks in flight, then a fresh frame");
+    for (int step = 0; step < 18; step++) begin
+      frame_vector frame = fresh[step % fresh.size()];
+      string label = $sformatf("rst_n %0d cycles after output beat 2, then %s", step,
+                               frame.describe());
+      entered = frames_entered;
+      start_frames('{victim}, 0, 1'b0, 1'b0, label, jobs);
+      open_frames('{victim}, jobs, label);
+      wait_entered(entered + 1, label, 20000);
+      commit_set(frame, label);
+      wait_output_beats(output_beats_total + 2, label);
+      repeat (step) @(posedge clk);
+      #(period_ns * 0.4);
+      assert_rst_n();
+      job = make_job(frame, 0, 0, 1'b0, 0);
+      job.gate_open = 1'b1;
+      source_queue.push_back(job);
+      #(period_ns * 4.0) rst_n = 1'b1;
+      loaded_key = frame.set_key();
+      loaded_valid = 1'b1;
+      wait_drained(label, 20000);
+    end
+    group_end("18 steps, nothing spurious, every fresh frame bit-exact");
+
+    group_begin("resets: single frames after a long idle");
+    foreach (fresh[k]) begin
+      repeat (1500) @(posedge clk);
+      run_frames('{fresh[k]}, 0, 1'b0, 1'b0, {"after a long idle, ", fresh[k].describe()});
+    end
+    group_end($sformatf("%0d frames", fresh.size()));
   endtask
 
   // Test selection
