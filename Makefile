@@ -9,7 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 RUN = flow/run.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: all tile tile-synth tile-views top top-synth flow \
+.PHONY: all tile tile-synth tile-final tile-views top top-synth top-final flow pictures \
         check-floorplan check-floorplan-tile check-floorplan-top test-check-floorplan \
         ci-flow clean-tile clean-top
 
@@ -22,17 +22,28 @@ tile-synth:
 tile:
 	$(RUN) nlm_tile 8_detail_place
 
-tile-views:
-	$(RUN) nlm_tile 9_views
+tile-final:
+	$(RUN) nlm_tile 12_final
 
-# Top, on the placed tile's views
+tile-views:
+	$(RUN) nlm_tile 13_views
+
+# Top, on the routed tile's views
 top-synth: tile-views
 	$(RUN) nlm_top 1_synth
 
 top: tile-views
 	$(RUN) nlm_top 8_detail_place
 
-flow: top
+top-final: tile-views
+	$(RUN) nlm_top 12_final
+
+flow: top-final
+
+# Layout pictures of the routed levels for the run records
+pictures:
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/12_final.gds -rd width=900 -rd out=runs/nlm_tile_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_top/12_final.gds -rd out=runs/nlm_top_routed.png
 
 # Floorplan and scan checks on the placed levels
 check-floorplan-tile: tile

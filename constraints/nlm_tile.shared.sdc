@@ -48,8 +48,10 @@ set_input_delay {*}$outside -max $port_far [get_ports rst_n]
 set_input_delay {*}$outside -min 0.10 [get_ports rst_n]
 
 # Tile number, tied by the top
-# It never changes, so a zero delay keeps its paths timed without a budget.
-set_input_delay {*}$outside 0.0 [get_ports {tile_id[*]}]
+# It never changes, so it gets the nominal budget of the test controls, which
+# keeps its paths timed while leaving them most of the cycle.
+set_input_delay {*}$outside -max 2.0 [get_ports {tile_id[*]}]
+set_input_delay {*}$outside -min 0.10 [get_ports {tile_id[*]}]
 
 # Test controls, held by case analysis in the sign-off modes
 set test_inputs [get_ports {scan_en test_mode}]

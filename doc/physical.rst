@@ -114,9 +114,11 @@ uncertainty). The next tile may then expect its inputs to hold until 0.10 ns
 no credit for the channel. The return bus outputs only need 0.10 ns, as their
 data comes from the feedthrough's own input.
 
-``tile_id`` is tied by the top, so its input delay is zero: its paths stay
-timed but take no budget. ``scan_en`` and ``test_mode`` are held by case
-analysis in both modes and carry a nominal 2.0 ns.
+``tile_id`` is tied by the top and never changes. It carries the same
+nominal budget as ``scan_en`` and ``test_mode`` (2.0 ns late, 0.10 ns early),
+so its paths stay timed and keep most of the cycle. A zero delay would leave
+the port with no budget at all, which sign-off rejects. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes.
 
 Power grid
 ~~~~~~~~~~
@@ -326,11 +328,34 @@ Up to placement the clocks are ideal. The targets for the tree are a skew of
 0.6 ns and an insertion delay of 4.6 ns across the hierarchy, with the four
 tiles' clock pins matched to about 100 ps, which the tile budgets above take
 for granted. Liberty limits every net, the tree included, to a fanout of 8,
-so the tree needs leaf clusters of 8 at most. Since the SDC is sourced again
-once the tree is built (with ``clock_tree_built`` set), the port budgets then
-count from the measured mean arrival. The memories' clock pins should hang on
-the register tree rather than on a macro tree of their own, and their inputs
-need hold buffers: at the fast corner a memory asks for up to 0.8 ns of hold.
+so the tree is built with leaf clusters of at most 8 sinks, 60 um across, and
+a buffer every 100 um on the trunk.
+
+Once the tree is built, the SDC is read again with ``clock_tree_built`` set,
+so the port budgets count from the measured mean arrival at each corner.
+Setup and hold are then repaired together, with margins of 0.10 ns and
+0.05 ns.
+
+The repair leaves hold misses on paths that start or end at a port alone. In
+the tile these are the east outputs (an early register, less the -0.15 ns
+output delay) and the west inputs into late registers, each a few tens of
+picoseconds. We put an ``sg13g2_dlygate4sd1_1`` ahead of each such output's
+port buffer, or ahead of the register that such an input reaches, wherever
+setup has at least 0.5 ns of slack there.
+
+Note that ``report_clock_skew`` mixes the corners. In the tile it reads
+1.1 ns, which is the fast corner's earliest register against the slow
+corner's latest. At one corner the registers lie within a few tenths of a
+nanosecond of each other.
+
+At the top, the memories' clock pins are taken off before the tree is built,
+so that the tree builder's macro tree holds only the four tiles. Afterwards
+they get a branch of their own from the root of the register tree: one
+``sg13g2_buf_16`` in the middle of the memory row and one at each memory's
+clock pin. The memories are thus clocked ahead of the top's registers, which
+helps their read path, the one that binds, at the cost of some of the 5 ns
+that their address inputs have to spare. Their inputs need hold buffers, since
+at the fast corner a memory asks for up to 0.8 ns of hold.
 
 Scan
 ----
@@ -392,23 +417,50 @@ database and writes ``build/<level>/<n>_<stage>.odb``.
 6      power              power grid
 7      global_place       placement, chains, port buffers, electrical repair
 8      detail_place       setup repair, legal placement, the stage's checks
-9      views              tile only: abstract LEF and one Liberty a corner
+9      cts                clock tree, SDC read again, setup and hold repair,
+                          port hold cells
+10     global_route       global route, repair on its parasitics, antenna
+                          diodes
+11     detail_route       fill cells, detailed route, one antenna round
+12     final              database, DEF, netlist and GDS, timing on
+                          extracted parasitics
+13     views              tile only: abstract LEF and one Liberty a corner,
+                          from the routed tile
 =====  =================  ===================================================
 
 ``flow/run.sh`` runs a level's stages in order and skips a stage whose inputs
 (the previous stage's stamp, its scripts, settings and SDC) hash to the stamp
-of its last run. Every tool runs on 4 threads, so a run from a clean build
-repeats to the bit. The detail placement stage stops on an unconstrained
-endpoint, on a placement that ``check_placement`` rejects and on a supply pin
-that is not on its net, and the macro stage on a macro outside the core, off
-the grid or overlapping another.
+of its last run. Every tool runs on 4 threads, except the detailed router,
+which runs on 8, so a run from a clean build repeats to the bit. The detail
+placement stage stops on an unconstrained endpoint, on a placement that
+``check_placement`` rejects and on a supply pin that is not on its net, and
+the macro stage on a macro outside the core, off the grid or overlapping
+another. Every stage from the tree on stops on the same checks.
+
+Global route derates the layers to keep Metal2 free for pin access: 0.65 on
+Metal2, 0.5 on Metal3 at the top (0.15 in the tile, which has no Metal5 for
+signals) and 0.15 above. Without ``-allow_congestion`` the router stops on
+any overflow it cannot remove. The detailed route stage starts only from a
+global route with no overflow and a setup slack above -0.15 ns, and first
+places plain fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``). Decap cells
+would break M1.b. The GDS is streamed by KLayout with the kit's layer map,
+which puts pins on datatype 2 and their labels on 25.
+
+The tile's abstract is written from the routed database, with its
+obstructions widened to the whole tile on every layer it uses. Each corner's
+Liberty view is written in an OpenROAD session of its own with extracted
+parasitics, since with several corners loaded the fast view would get the
+slow corner's clock-to-output and hide hold misses at the top.
 
 =========================  =================================================
 make target                what it runs
 =========================  =================================================
 ``tile``                   the tile through detailed placement
-``tile-views``             the tile's abstract and timing views
+``tile-final``             the tile through routing and its GDS
+``tile-views``             the routed tile's abstract and timing views
 ``top``                    the top through detailed placement
+``top-final``              the top through routing and its GDS
+``pictures``               the layout pictures in ``runs/``
 ``check-floorplan``        ``scripts/check_floorplan.tcl`` on both levels
 ``test-check-floorplan``   three bad copies of the placed tile, each of
                            which the check must reject
@@ -422,23 +474,24 @@ Placed results
 =================================  ===============  ===============
                                    tile             top
 =================================  ===============  ===============
-standard cells after placement     477,251 um2      327,000 um2
+standard cells after placement     477,488 um2      328,800 um2
 utilization of free rows           62%              57%
-worst setup slack, slow corner     +0.23 ns         -1.61 ns
-total negative slack               0                -1.61 ns
-worst slack without the APB miss   +0.23 ns         +0.14 ns
+worst setup slack, slow corner     +0.24 ns         -0.25 ns
+total negative slack               0                -0.25 ns
 =================================  ===============  ===============
 
 Setup is judged at the slow corner with scan flops, clock gates, derates and
-uncertainty, on placement parasitics and ideal clocks. The top misses on one
-port. ``apb_regs`` gates ``PSLVERR`` with ``PENABLE``, which puts a 10 ns input
-and a 10 ns output on one combinational path in a 20 ns cycle, so
-``apb_penable`` to ``apb_pslverr`` misses by 1.61 ns. ``PSLVERR`` is only
-sampled in the access phase, so the gate can go. The next worst path,
-``s_axis_tuser`` to ``s_axis_tready`` (+0.14 ns), is also combinational from
-an input to an output, with 0.87 ns between the 3.4 ns input and the 3.0 ns
-output, and has missed by up to 0.4 ns in earlier runs of the RTL. A
-``TREADY`` from a register would end that.
+uncertainty, on placement parasitics and ideal clocks. Now that ``apb_regs``
+registers its response, the top misses on one path only,
+``s_axis_tuser`` to ``s_axis_tready``. It is combinational from an input to
+an output, with 0.87 ns between the 3.4 ns input and the 3.0 ns output, and
+has missed by up to 0.4 ns in earlier runs of the RTL. A ``TREADY`` from a
+register would end that.
+
+After the tree, the tile meets setup by 0.04 ns and hold by 0.04 ns, with
+217 port hold cells and 9% more cell area (526,087 um2). Global route has no
+overflow, and its parasitics read setup 0.49 ns worse than placement did.
+Repair on them brought it back to +0.12 ns with hold at +0.006 ns.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail

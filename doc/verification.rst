@@ -274,4 +274,4 @@ documents require and these mutants break.
        running, so the flop is 0 long before the release. Only a clock stopped
        during reset, which the interface does not allow, would leave it set.
 
-Each of these is listed in ``tb/pending``.
+Each of these is listed in ``signoff/pending``.

@@ -42,6 +42,9 @@ proc read_constraints {{mode func}} {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text line]} {
     utl::error FLW 2 "constraints/$level.$mode.sdc: $line"
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc set_parasitics {} {

@@ -30,7 +30,9 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering
 }
 
-detailed_placement
+# The limit is raised because at the top a cell that global placement leaves
+# over a tile is more than the default 100 rows from the nearest free row.
+detailed_placement -max_displacement {1000 1000}
 optimize_mirroring
 check_placement -verbose
 

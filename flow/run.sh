@@ -16,8 +16,8 @@ fi
 mkdir -p "$build/logs"
 
 case $level in
-  nlm_tile) stages="1_synth 2_floorplan 3_pins 5_scan 6_power 7_global_place 8_detail_place 9_views" ;;
-  nlm_top)  stages="1_synth 2_floorplan 3_pins 4_macros 5_scan 6_power 7_global_place 8_detail_place" ;;
+  nlm_tile) stages="1_synth 2_floorplan 3_pins 5_scan 6_power 7_global_place 8_detail_place 9_cts 10_global_route 11_detail_route 12_final 13_views" ;;
+  nlm_top)  stages="1_synth 2_floorplan 3_pins 4_macros 5_scan 6_power 7_global_place 8_detail_place 9_cts 10_global_route 11_detail_route 12_final" ;;
   *) echo "unknown level $level" >&2; exit 2 ;;
 esac
 

@@ -157,6 +157,10 @@ proc stitch_chain {order start_net out_port} {
     }
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq $out_port} {
+      # A net left with the port's name would be written as a second driver
+      # of the port, so it is renamed.
+      $old rename "${out_port}_link"
     }
   }
   $bterm connect $net

@@ -1,7 +1,16 @@
-# Abstract and timing views of the placed tile for the top
+# Abstract and timing views of the routed tile for the top
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view gets the slow corner's clock-to-output.
 source flow/common.tcl
+set ::clock_tree_built 1
+
+# The views come from the routed tile. CI, which stops at placement, writes
+# them from the placed tile instead (VIEW_SOURCE=8_detail_place) to
+# synthesize the top.
+set source 12_final
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set source $::env(VIEW_SOURCE)
+}
 
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
@@ -9,20 +18,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set library(typ) sg13g2_stdcell_typ_1p20V_25C.lib
   set library(fast) sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty $platform/lib/$library($corner)
-  read_db $build/8_detail_place.odb
+  read_db $build/$source.odb
   set ::timing_views 1
   read_constraints
-  set_parasitics
-  estimate_parasitics -placement
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_timing_model -library_name nlm_tile_$corner -cell_name nlm_tile $build/nlm_tile_$corner.lib
   exit
 }
 
-read_db $build/8_detail_place.odb
+read_db $build/$source.odb
 write_abstract_lef -bloat_occupied_layers $build/nlm_tile.lef
 
-# The obstructions cover the whole tile, since its own routing will later use
-# the margins that the placed database leaves empty.
+# The obstructions are widened to the whole tile on every layer that it uses,
+# so that no top-level wire is routed over the tile below Metal5.
 set die [[odb_block] getDieArea]
 set outline [format "RECT 0 0 %.3f %.3f ;" [microns [$die xMax]] [microns [$die yMax]]]
 set file [open $build/nlm_tile.lef]
@@ -36,5 +46,5 @@ close $file
 
 foreach corner {slow typ fast} {
   exec env VIEW_CORNER=$corner openroad -no_init -no_splash -exit -threads 4 flow/views.tcl \
-    > $build/logs/9_views_$corner.log 2>@1
+    > $build/logs/13_views_$corner.log 2>@1
 }

@@ -51,7 +51,9 @@ step signoff-tile verdict build/ci/signoff-tile.out \
 
 # Tile from a clean build through placement, with the floorplan and scan checks
 step flow-tile make ci-flow
-step flow-top-synth make top-synth
+step flow-tile-views env LEVEL=nlm_tile VIEW_SOURCE=8_detail_place \
+  openroad -no_init -no_splash -exit -threads 4 flow/views.tcl
+step flow-top-synth flow/run.sh nlm_top 1_synth
 
 # Constraints on the placed tile and the synthesized top
 step early-tile verdict build/ci/early-tile.out \

@@ -3,8 +3,8 @@ design = "designs/nlm_tile.json"
 
 [files]
 synth = "build/nlm_tile/1_synth.v"
-odb = "build/nlm_tile/6_final.odb"
-gds = "build/nlm_tile/6_final.gds"
+odb = "build/nlm_tile/12_final.odb"
+gds = "build/nlm_tile/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -65,7 +65,7 @@ name = ["ret_out_*"]
 modes = ["shift"]
 output_ns = [-0.05, 19.43]
 
-# tile_id is tied to a constant at the top, so it only needs to be timed at all
+# tile_id is tied to a constant at the top: the nominal budget of the test controls
 [[timing.port]]
 name = ["tile_id*"]
-input_ns = [0.0, 0.0]
+input_ns = [0.1, 2.0]

@@ -3,8 +3,8 @@ design = "designs/nlm_top.json"
 
 [files]
 synth = "build/nlm_top/1_synth.v"
-odb = "build/nlm_top/6_final.odb"
-gds = "build/nlm_top/6_final.gds"
+odb = "build/nlm_top/12_final.odb"
+gds = "build/nlm_top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "nlm_tile"
 lef = "build/nlm_tile/nlm_tile.lef"
-gds = "build/nlm_tile/6_final.gds"
+gds = "build/nlm_tile/12_final.gds"
 lib = { slow = "build/nlm_tile/nlm_tile_slow.lib", fast = "build/nlm_tile/nlm_tile_fast.lib", typical = "build/nlm_tile/nlm_tile_typ.lib" }
 
 [[inserted]]

@@ -19,3 +19,19 @@ set scan_chains {
 
 # Placement
 set place_density 0.62
+
+# Clock tree and repair
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set setup_margin 0.1
+set hold_margin 0.05
+set port_hold_cell sg13g2_dlygate4sd1_1
+set port_hold_room 0.5
+
+# Routing
+# Metal2 gets the most derating, since a crowded Metal2 slows the router.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set detail_route_threads 8
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_slack_allowance 0.15

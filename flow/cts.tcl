@@ -1,0 +1,69 @@
+# Clock tree, then setup and hold repair against the tree's own latencies
+source flow/common.tcl
+open_stage
+
+repair_clock_inverters
+if {[info procs before_clock_tree] ne ""} {
+  before_clock_tree
+}
+
+# Liberty limits every net to a fanout of 8, the tree's leaves too.
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance
+
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
+# At the top the tree builder can put a buffer over a tile, more than the
+# default 100 rows from a free row.
+detailed_placement -max_displacement {1000 1000}
+
+# Budgets again, now from the measured mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 9_cts_before_repair
+
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
+# Port hold
+# repair_timing leaves hold misses on paths from and to ports alone (RSZ-0064
+# with no buffer added). A delay cell goes ahead of an output port's own
+# buffer, or ahead of the register that an input reaches, where setup has
+# room for it.
+# The pins are gathered first, since an insertion invalidates the paths.
+set targets {}
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set endpoint [get_property $path endpoint]
+  if {[$endpoint is_top_level_port]} {
+    set net [[[odb_block] findBTerm [get_full_name $endpoint]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend targets [get_pins [[$iterm getInst] getName]/A]
+      }
+    }
+  } elseif {[[get_property $path startpoint] is_top_level_port]} {
+    lappend targets $endpoint
+  }
+}
+set delayed 0
+foreach input $targets {
+  if {[get_property $input slack_max] < $port_hold_room} continue
+  insert_buffer -buffer_cell $port_hold_cell -load_pins $input -buffer_name port_hold_$delayed
+  incr delayed
+}
+puts "delay cells for port hold: $delayed"
+detailed_placement -max_displacement {1000 1000}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+check_constraints
+global_connect
+check_supplies
+report_stage 9_cts
+report_clock_skew > $build/reports/9_cts.skew.txt
+report_clock_latency >> $build/reports/9_cts.skew.txt
+save_stage 9_cts
