@@ -73,3 +73,20 @@ clean-top:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Full sign-off: every level from a clean build to GDS, the sign-off command,
+# then the project's own checks across the hierarchy
+.PHONY: signoff
+signoff: clean-tile clean-top
+	$(MAKE) top-final
+	signoff run signoff/nlm_tile.toml -j 8 --out build/signoff/nlm_tile
+	signoff run signoff/nlm_top.toml -j 8 --out build/signoff/nlm_top
+	scripts/hier/flat_timing.tcl
+	scripts/hier/clock_tree.tcl
+	scripts/hier/clock_slew.tcl
+	scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/12_final.odb --nlm_top build/nlm_top/12_final.odb
+	scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/12_final.odb --nlm_top build/nlm_top/12_final.odb
+	scripts/hier/channels.tcl --nlm_top build/nlm_top/12_final.odb
+	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds build/nlm_top/12_final.gds
+	scripts/scan_shift/run.sh nlm_top
+	scripts/four_state/run.sh nlm_top
