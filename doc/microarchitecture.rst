@@ -293,9 +293,11 @@ another without a gap. Each counter moves to the next frame on its own, and the
 next frame's rows simply continue the global row numbers.
 
 Between frames a beat without ``tuser`` is taken and dropped. While no entry is
-free, ``s_axis_tready`` is low for a ``tuser`` beat only, which is the one path
-from an input to ``s_axis_tready``. The end of row and end of frame are flags in
-flops for the beat to come.
+free, ``s_axis_tready`` is low between frames for every beat, so that it comes
+from flops alone and no input reaches it: placed, the earlier form, low for a
+``tuser`` beat only, missed setup on the path from ``s_axis_tuser`` between the
+two port budgets. The end of row and end of frame are flags in flops for the
+beat to come.
 
 A disabled pass still reads its window, because the reference pixels are
 needed, but raises no ``col_in_valid``, so the tiles add zero. The normalizer

@@ -112,8 +112,8 @@ writes the commit bit. The committed set moves to the compute domain in one
 handshake and becomes the descriptor of the next frame that starts at the input
 (the beat with ``s_axis_tuser``). Each frame carries its descriptor through
 pass one, pass two and the output, so frames of different sizes and settings may
-follow one another with no gap. Four descriptors can be live at once; the input
-holds ``s_axis_tready`` low on a ``tuser`` beat until an entry is free.
+follow one another with no gap. Four descriptors can be live at once; between
+frames the input holds ``s_axis_tready`` low until an entry is free.
 
 Inside a frame the input is counted by its descriptor. A frame is exactly
 ``H * W / 8`` beats, and ``s_axis_tlast`` and ``s_axis_tuser`` on those beats

@@ -22,8 +22,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set ::timing_views 1
   read_constraints
   source $platform/setRC.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # A routed tile is extracted; an earlier stage's views (CI, trials of the
+  # top) take placement estimates, since extraction sees no wires there.
+  if {[design_is_routed]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name nlm_tile_$corner -cell_name nlm_tile $build/nlm_tile_$corner.lib
   exit
 }

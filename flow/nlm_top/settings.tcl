@@ -32,7 +32,7 @@ set place_density 0.75
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set setup_margin 0.1
 set hold_margin 0.05
 set port_hold_cell sg13g2_dlygate4sd1_1
@@ -50,13 +50,23 @@ set route_slack_allowance 0.15
 # read path is the one that binds, and their address has time to spare. One
 # buffer stands at each memory's clock pin, to keep the slew there sharp.
 proc before_clock_tree {} {
-  global sram_master memory_clocks
+  global sram_master memory_clocks tile_clocks
   set memory_clocks {}
+  set tile_clocks {}
   foreach inst [[odb_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set iterm [$inst findITerm A_CLK]
-    lappend memory_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set name [[$inst getMaster] getName]
+    if {$name eq $sram_master} {
+      set iterm [$inst findITerm A_CLK]
+      lappend memory_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    } elseif {$name eq "nlm_tile"} {
+      set iterm [$inst findITerm clk]
+      lappend tile_clocks $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $tile_clocks] != 4} {
+    utl::error FLW 61 "found [llength $tile_clocks] tile clock pins, not 4"
   }
 }
 
@@ -91,5 +101,110 @@ proc after_clock_tree {} {
     $leaf setPlacementStatus PLACED
     incr k
   }
+  tile_clock_trunk
   global_connect
+}
+
+# Tile clock trunk
+# Each tile's registers are clocked the tile's own insertion delay (its
+# Liberty view's max_clock_tree_path at the slow corner) after its clk pin.
+# The tree builder would put the four pins on its macro tree together with
+# the clock gates. Instead the pins get a trunk of their own: a buffer at the
+# middle of the tile row, a repeater halfway to each half's middle, a buffer
+# there, and a buffer right below each pin. The four branches have the same
+# shape, so the pins are clocked together. The trunk starts where the
+# register tree does, and buffers go ahead of the trunk until the tiles'
+# registers are clocked with the top's registers' mean arrival.
+proc tile_insertion_delay {} {
+  global tile_views
+  set file [open $tile_views/nlm_tile_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("?clk"?\)(.*?)\n    \}} $text -> clk_pin]
+      || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $clk_pin -> delay]} {
+    utl::error FLW 62 "$tile_views/nlm_tile_slow.lib gives clk no max_clock_tree_path"
+  }
+  return $delay
+}
+
+proc trunk_buffer {name input x y} {
+  set block [odb_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc tile_clock_trunk {} {
+  global tile_clocks build
+  set block [odb_block]
+  set root_buffer [[$block findNet clk_regs] getFirstOutput]
+  if {$root_buffer eq "NULL"} {
+    utl::error FLW 64 "the register tree's root net clk_regs has no driver"
+  }
+  set source [[[$root_buffer getInst] findITerm A] getNet]
+
+  # Pins from west to east, all on one row
+  set pins [lsort -integer -index 0 [lmap iterm $tile_clocks {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $iterm
+  }]]
+  lassign [lindex $pins 0] x0 y
+  lassign [lindex $pins 1] x1
+  lassign [lindex $pins 2] x2
+  lassign [lindex $pins 3] x3
+  set y [expr {$y - [dbu 12.0]}]
+  set west [expr {($x0 + $x1) / 2.0}]
+  set east [expr {($x2 + $x3) / 2.0}]
+  set middle [expr {($west + $east) / 2.0}]
+
+  # Delay ahead of the trunk, one buffer at a time, while the tiles'
+  # registers would be clocked earlier than the top's mean less half a stage
+  set_propagated_clock [all_clocks]
+  set sum 0.0
+  set count 0
+  estimate_parasitics -placement
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set insertion [tile_insertion_delay]
+
+  set head [trunk_buffer tile_trunk_root $source $middle $y]
+  set west_net [trunk_buffer tile_trunk_west_repeater $head [expr {($middle + $west) / 2}] $y]
+  set west_net [trunk_buffer tile_trunk_west $west_net $west $y]
+  set east_net [trunk_buffer tile_trunk_east_repeater $head [expr {($middle + $east) / 2}] $y]
+  set east_net [trunk_buffer tile_trunk_east $east_net $east $y]
+  set k 0
+  foreach pin $pins feed [list $west_net $west_net $east_net $east_net] {
+    lassign $pin x pin_y iterm
+    $iterm connect [trunk_buffer tile_clock_$k $feed $x $y]
+    incr k
+  }
+
+  set report [open $build/reports/9_cts.tile_clocks.txt w]
+  puts $report [format "top registers: %d, mean arrival %.3f ns; tile insertion %.3f ns" $count $mean $insertion]
+  set stages 0
+  while 1 {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $pins {get_property [get_pins [[[lindex $pin 2] getInst] getName]/clk] arrival_max_rise}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts $report [format "%d buffers ahead: tile clk pins %s ns, tile registers at about %.3f ns" $stages \
+      [join [lmap a $arrivals {format %.3f $a}] " "] [expr {$latest + $insertion}]]
+    if {$latest + $insertion > $mean - 0.06 || $stages >= 12} break
+    # One more buffer between the source and the trunk's root
+    set inst [$block findInst tile_trunk_root]
+    set previous [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect [trunk_buffer tile_trunk_delay_$stages $previous $middle [expr {$y - [dbu 3.78] * ($stages + 1)}]]
+    incr stages
+  }
+  close $report
 }

@@ -65,9 +65,12 @@ module stream_in (
   assign space      = count != 2'd2;
   assign entry_free = (frames_in - frames_out) != 3'd4;
 
-  // Inside a frame tuser is data. Between frames a beat without tuser is
-  // taken and dropped, so only the frame start itself waits for an entry.
-  assign s_axis_tready = cfg_loaded && (in_frame ? space : (!s_axis_tuser || (entry_free && space)));
+  // Inside a frame tuser is data. Between frames the input is ready only
+  // while a frame table entry is free, whether or not the beat carries tuser,
+  // so that s_axis_tready comes from flops alone and no input reaches it
+  // (placed, the tuser to tready path missed setup between its port budgets).
+  // A beat without tuser taken between frames is dropped.
+  assign s_axis_tready = cfg_loaded && space && (in_frame || entry_free);
 
   assign accept  = s_axis_tvalid && s_axis_tready;
   assign opens   = accept && !in_frame && s_axis_tuser;
