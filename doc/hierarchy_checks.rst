@@ -98,9 +98,11 @@ pin, less the time of the clock edge at the ``clk`` port. It thus includes the
 port's driving cell and the SDC's late derate. The registers are those of
 OpenSTA's ``all_registers``: the flip-flops of the top and of every tile and the
 seven memories, whose clock pins carry timing checks. Clock gates are not
-sinks. The insertion delay is the largest latency and the skew is the largest
-less the smallest. The figures are also given per group (top, each tile,
-memories).
+sinks. The insertion delay is the largest latency over all of them. The skew is
+the largest less the smallest over the flip-flops only: the memories are
+clocked early on purpose, on a branch of their own, because their read path is
+the one that binds, so their offset is a design choice and not skew. The
+figures are also given per group (top, each tile, memories).
 
 Left out: ``pclk``, early arrivals and common-path pessimism, and ``shift``
 unless it is asked for. The check refuses to run when a driver in the clock

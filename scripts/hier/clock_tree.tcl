@@ -131,10 +131,23 @@ hier::guard {
     hier::figure [format "%s %s %-9s %5d registers, latency %.3f to %.3f ns" $corners $modes $group \
       [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0]]
   }
+  # Skew counts registers only: the memories are clocked early on purpose,
+  # on a branch of their own, and count for the insertion delay alone.
   set all [lsort -real -index 0 $all]
-  lassign [lindex $all 0] earliest earliest_pin
-  lassign [lindex $all end] latest latest_pin
+  set registers {}
+  foreach group [dict keys $groups] {
+    if {$group ne "memories"} {
+      set registers [concat $registers [dict get $groups $group]]
+    }
+  }
+  if {![llength $registers]} {
+    hier::cannot "only memories are clocked by $clock"
+  }
+  set registers [lsort -real -index 0 $registers]
+  lassign [lindex $registers 0] earliest earliest_pin
+  lassign [lindex $registers end] latest latest_pin
   set skew [expr {$latest - $earliest}]
+  lassign [lindex $all end] latest latest_pin
   hier::figure [format "%s %s: skew %.3f ns (%s to %s), insertion %.3f ns" $corners $modes $skew $earliest_pin $latest_pin $latest]
 
   set misses {}
