@@ -20,8 +20,8 @@ filler_placement $fill_cells
 global_connect
 
 set_thread_count $detail_route_threads
-set route_options [list -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -droute_end_iter 64 -verbose 1 \
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set route_options [list -droute_end_iter 64 -verbose 1 \
   -output_drc $build/reports/11_route_drc.rpt]
 detailed_route {*}$route_options
 
