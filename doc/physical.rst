@@ -348,14 +348,52 @@ Note that ``report_clock_skew`` mixes the corners. In the tile it reads
 corner's latest. At one corner the registers lie within a few tenths of a
 nanosecond of each other.
 
-At the top, the memories' clock pins are taken off before the tree is built,
-so that the tree builder's macro tree holds only the four tiles. Afterwards
-they get a branch of their own from the root of the register tree: one
-``sg13g2_buf_16`` in the middle of the memory row and one at each memory's
-clock pin. The memories are thus clocked ahead of the top's registers, which
-helps their read path, the one that binds, at the cost of some of the 5 ns
-that their address inputs have to spare. Their inputs need hold buffers, since
-at the fast corner a memory asks for up to 0.8 ns of hold.
+At the top, the memories' and the tiles' clock pins are taken off before the
+tree is built, so that the tree builder balances only the top's registers and
+its clock gates. The top's tree puts a buffer every 200 um: at 100 um the
+trunk across the 3.7 mm strip had 16 to 17 levels and the registers' mean
+arrival was about 4.3 ns, against 3.2 ns at 200 um.
+
+The memories then get a branch of their own from the root of the register
+tree: one ``sg13g2_buf_16`` in the middle of the memory row and one at each
+memory's clock pin. The memories are thus clocked ahead of the top's
+registers, which helps their read path, the one that binds, at the cost of
+some of the time that their address inputs have to spare. Their inputs need
+hold buffers, since at the fast corner a memory asks for up to 0.8 ns of hold.
+
+The tiles get a trunk of their own, built from the node where the register
+tree starts: an ``sg13g2_buf_16`` in the middle of the tile row, a repeater
+halfway to the middle of each half, a buffer there, and a buffer 12 um below
+each tile's ``clk`` pin. The four branches have the same shape and length, so
+the pins are clocked together; on a trial with the views of the tile after its
+tree, they lay within 10 ps of each other. A tile's registers are clocked its
+own insertion delay after its pin. The flow reads that delay from the tile's
+slow Liberty view (``max_clock_tree_path`` of ``clk``) and puts buffers ahead
+of the trunk while the tiles' registers would come more than 60 ps before the
+top's registers' mean arrival.
+
+The tree builder leaves the top's own registers spread over about 0.9 ns. The
+feeder's registers stand up the west margin beside ``u_tile0``'s pins, hang on
+long branches and come last. The tiles' registers come later still, about
+0.45 ns after the top's mean on that trial. So each leaf buffer of the
+register tree whose flip-flops are clocked more than 0.1 ns ahead of the
+later of the leaves' 95th percentile and the tiles' registers gets
+``sg13g2_buf_2`` buffers in front of it, one for each 0.1 ns. On the trial
+database this took the leaves' mean arrivals from 2.86 to 3.43 ns to 3.15 to
+3.43 ns. Leaves of clock gates are left alone, since each gate feeds a tree
+of its own. Reports: ``9_cts.tile_clocks.txt`` and ``9_cts.leaves.txt``
+under the level's ``reports/``.
+
+Antenna diodes at the tiles' edges
+----------------------------------
+
+The tile's abstract gives its pins no antenna values, so the router's repair
+at the top cannot see the gates behind a tile input, nor whether a tile
+output reaches its top-level wire through a diffusion. Before global routing
+an ``sg13g2_antennanp`` goes beside each tile input that a top-level cell or
+port drives, and beside each top-level gate that a tile output drives. Nets
+from tile to tile cross a 9.6 um channel only and get none. The trial put
+359 diodes.
 
 Scan
 ----

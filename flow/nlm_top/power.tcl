@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Memories
+# Metal5 stripes cross the memories' upright Metal4 supply pins. At a 30 um
+# pitch they leave four fifths of Metal5 over the memory row to the strip's
+# horizontal wires; at 12 um they left a third, and the strip overflowed.
 define_pdn_grid -name memories -macro -cells $sram_master -grid_over_boundary
-add_pdn_stripe -grid memories -layer Metal5 -width 2.00 -spacing 2.00 -pitch 12.00 -offset 4.00
+add_pdn_stripe -grid memories -layer Metal5 -width 2.00 -spacing 2.00 -pitch 30.00 -offset 4.00
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 

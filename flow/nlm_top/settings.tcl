@@ -2,7 +2,9 @@
 
 # Size
 set utilization 0.52
-set growth 1.2
+# The top's strip was 57% full after placement at 1.2, over the 52% target,
+# and its global route overflowed along the strip: 1.5 gives it more rows.
+set growth 1.5
 set core_margin {9.6 7.56}
 set west_margin 72.0
 set east_margin 40.32
@@ -33,13 +35,20 @@ set place_density 0.75
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# Leaf balancing: the buffer put ahead of an early leaf, and the delay that
+# one such buffer adds there (slow corner, placement estimates)
+set leaf_pad_cell sg13g2_buf_2
+set leaf_pad_stage 0.1
 set setup_margin 0.1
 set hold_margin 0.05
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_room 0.5
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 carries the strip's long horizontal buses, and Metal2 and Metal4 the
+# feeder's wires up the west margin beside tile 0's pins, so all three are
+# derated less than in the tile (at 0.65 and 0.15, 19 gcells overflowed there).
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 set detail_route_threads 8
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_slack_allowance 0.15
@@ -102,6 +111,7 @@ proc after_clock_tree {} {
     incr k
   }
   tile_clock_trunk
+  balance_register_leaves
   global_connect
 }
 
@@ -198,6 +208,7 @@ proc tile_clock_trunk {} {
     set latest [tcl::mathfunc::max {*}$arrivals]
     puts $report [format "%d buffers ahead: tile clk pins %s ns, tile registers at about %.3f ns" $stages \
       [join [lmap a $arrivals {format %.3f $a}] " "] [expr {$latest + $insertion}]]
+    set ::tile_register_arrival [expr {$latest + $insertion}]
     if {$latest + $insertion > $mean - 0.06 || $stages >= 12} break
     # One more buffer between the source and the trunk's root
     set inst [$block findInst tile_trunk_root]
@@ -206,5 +217,138 @@ proc tile_clock_trunk {} {
     [$inst findITerm A] connect [trunk_buffer tile_trunk_delay_$stages $previous $middle [expr {$y - [dbu 3.78] * ($stages + 1)}]]
     incr stages
   }
+  close $report
+}
+
+# Antenna diodes at the tiles' edges
+# The tile's abstract gives its pins no antenna values, so the router's
+# repair cannot see the gates behind a tile input, nor whether a tile output
+# reaches its top-level wire through a diffusion. Before global routing a
+# diode goes beside each tile input that a top-level cell or port drives, and
+# beside each top-level gate that a tile output drives. Nets from tile to
+# tile cross a channel only and get none.
+proc before_global_route {} {
+  global build
+  set block [odb_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  set protected {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nlm_tile"} continue
+    set tile_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set top_loads {}
+      set top_driven 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} continue
+        if {[$other isInputSignal]} {
+          lappend top_loads $other
+        } else {
+          set top_driven 1
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        set top_driven 1
+      }
+      set targets {}
+      if {[$iterm isInputSignal] && $top_driven} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set targets $top_loads
+      }
+      foreach target $targets {
+        if {[dict exists $protected $target]} continue
+        dict set protected $target 1
+        set box [$target getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # A tile pin's diode stands just outside the tile's edge
+        if {[$target getInst] eq $inst} {
+          if {$x <= [$tile_box xMin] + 10} {
+            set x [expr {[$tile_box xMin] - [dbu 6.0]}]
+          } elseif {$x >= [$tile_box xMax] - 10} {
+            set x [expr {[$tile_box xMax] + [dbu 6.0]}]
+          }
+          if {$y <= [$tile_box yMin] + 10} {
+            set y [expr {[$tile_box yMin] - [dbu 8.0]}]
+          }
+        }
+        set diode [odb::dbInst_create $block $master tile_antenna_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+  puts "antenna diodes at tile edges: $diodes"
+  detailed_placement -max_displacement {1000 1000}
+  check_placement -verbose
+  global_connect
+}
+
+# Leaf balancing
+# The tree builder leaves the top's registers spread over about 0.9 ns: the
+# feeder's registers up the west margin beside tile 0 hang on long branches
+# and come last, and the tiles' registers come later still. Each leaf buffer
+# whose registers are clocked more than a stage ahead of the later of the
+# latest leaves and the tiles' registers gets buffers in front of it, so that
+# the top's registers and the tiles' are clocked together.
+proc register_leaves {} {
+  set leaves {}
+  foreach inst [[odb_block] getInsts] {
+    # clk's leaves only: the tree builder names each after its root net
+    if {![string match clkbuf_leaf_* [$inst getName]] || [string match *pclk* [$inst getName]]} continue
+    set sum 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      # Flip-flops only: a leaf of clock gates feeds trees of its own
+      if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![llength $pin] || ![sta::is_clock $pin]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival < -1e9} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count} {
+      lappend leaves [list $inst [expr {$sum / $count}]]
+    }
+  }
+  return $leaves
+}
+
+proc balance_register_leaves {} {
+  global build leaf_pad_cell leaf_pad_stage
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set leaves [register_leaves]
+  set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  # The target is the later of the leaves' 95th percentile and the arrival
+  # that the trunk gives the tiles' registers.
+  set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+  set target [expr {max($target, $::tile_register_arrival)}]
+  set report [open $build/reports/9_cts.leaves.txt w]
+  puts $report [format "%d leaves, mean arrival %.3f to %.3f ns, tiles' registers at about %.3f ns, target %.3f ns" \
+    [llength $leaves] [lindex $arrivals 0] [lindex $arrivals end] $::tile_register_arrival $target]
+  set padded 0
+  set stages 0
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    set count [expr {int(floor(($target - $arrival) / $leaf_pad_stage))}]
+    if {$count < 1} continue
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $leaf_pad_cell -load_pins [get_pins [$inst getName]/A] \
+        -buffer_name leaf_pad_${padded}_$k
+      incr stages
+    }
+    incr padded
+  }
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap leaf [register_leaves] {lindex $leaf 1}]]
+  puts $report [format "%d leaves padded with %d buffers: mean arrival %.3f to %.3f ns" \
+    $padded $stages [lindex $arrivals 0] [lindex $arrivals end]]
   close $report
 }
