@@ -112,6 +112,7 @@ proc after_clock_tree {} {
   }
   tile_clock_trunk
   balance_register_leaves
+  tile_trunk_align
   global_connect
 }
 
@@ -172,21 +173,6 @@ proc tile_clock_trunk {} {
   set east [expr {($x2 + $x3) / 2.0}]
   set middle [expr {($west + $east) / 2.0}]
 
-  # Delay ahead of the trunk, one buffer at a time, while the tiles'
-  # registers would be clocked earlier than the top's mean less half a stage
-  set_propagated_clock [all_clocks]
-  set sum 0.0
-  set count 0
-  estimate_parasitics -placement
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  set mean [expr {$sum / $count}]
-  set insertion [tile_insertion_delay]
-
   set head [trunk_buffer tile_trunk_root $source $middle $y]
   set west_net [trunk_buffer tile_trunk_west_repeater $head [expr {($middle + $west) / 2}] $y]
   set west_net [trunk_buffer tile_trunk_west $west_net $west $y]
@@ -199,23 +185,54 @@ proc tile_clock_trunk {} {
     incr k
   }
 
+  set ::tile_trunk_stages 0
   set report [open $build/reports/9_cts.tile_clocks.txt w]
+  close $report
+  tile_trunk_align
+}
+
+# Mean late arrival of clk at the top's own flip-flops, slow corner
+proc top_register_mean {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [list $count [expr {$sum / $count}]]
+}
+
+# Delay ahead of the trunk, one buffer at a time, while the tiles' registers
+# would be clocked earlier than the top's mean less half a stage. Run once the
+# trunk is built and again after leaf balancing.
+proc tile_trunk_align {} {
+  global tile_clocks build
+  set block [odb_block]
+  lassign [top_register_mean] count mean
+  set insertion [tile_insertion_delay]
+  set root [$block findInst tile_trunk_root]
+  lassign [$root getLocation] x y
+  set report [open $build/reports/9_cts.tile_clocks.txt a]
   puts $report [format "top registers: %d, mean arrival %.3f ns; tile insertion %.3f ns" $count $mean $insertion]
-  set stages 0
   while 1 {
     estimate_parasitics -placement
-    set arrivals [lmap pin $pins {get_property [get_pins [[[lindex $pin 2] getInst] getName]/clk] arrival_max_rise}]
+    set arrivals [lmap iterm $tile_clocks {get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise}]
     set latest [tcl::mathfunc::max {*}$arrivals]
-    puts $report [format "%d buffers ahead: tile clk pins %s ns, tile registers at about %.3f ns" $stages \
+    puts $report [format "%d buffers ahead: tile clk pins %s ns, tile registers at about %.3f ns" $::tile_trunk_stages \
       [join [lmap a $arrivals {format %.3f $a}] " "] [expr {$latest + $insertion}]]
     set ::tile_register_arrival [expr {$latest + $insertion}]
-    if {$latest + $insertion > $mean - 0.06 || $stages >= 12} break
+    if {$latest + $insertion > $mean - 0.06 || $::tile_trunk_stages >= 12} break
     # One more buffer between the source and the trunk's root
-    set inst [$block findInst tile_trunk_root]
-    set previous [[$inst findITerm A] getNet]
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect [trunk_buffer tile_trunk_delay_$stages $previous $middle [expr {$y - [dbu 3.78] * ($stages + 1)}]]
-    incr stages
+    set previous [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    set width [[$root getMaster] getWidth]
+    [$root findITerm A] connect [trunk_buffer tile_trunk_delay_$::tile_trunk_stages $previous \
+      [expr {$x + $width / 2}] [expr {$y - [dbu 3.78] * ($::tile_trunk_stages + 1)}]]
+    incr ::tile_trunk_stages
   }
   close $report
 }
@@ -346,6 +363,8 @@ proc balance_register_leaves {} {
     }
     incr padded
   }
+  # The new buffers are legalized before their delays are measured.
+  detailed_placement -max_displacement {1000 1000}
   estimate_parasitics -placement
   set arrivals [lsort -real [lmap leaf [register_leaves] {lindex $leaf 1}]]
   puts $report [format "%d leaves padded with %d buffers: mean arrival %.3f to %.3f ns" \
