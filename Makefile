@@ -42,8 +42,8 @@ flow: top-final
 
 # Layout pictures of the routed levels for the run records
 pictures:
-	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/12_final.gds -rd width=900 -rd out=runs/nlm_tile_routed.png
-	klayout -zz -r flow/picture.py -rd layout=build/nlm_top/12_final.gds -rd out=runs/nlm_top_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/12_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_top/12_final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
 
 # Floorplan and scan checks on the placed levels
 check-floorplan-tile: tile

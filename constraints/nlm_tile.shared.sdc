@@ -43,8 +43,12 @@ set_input_delay {*}$outside -min 0.10 [get_ports {ret_in_data[*]}]
 set_output_delay {*}$outside -max $feedthrough_side [get_ports {ret_out_data[*]}]
 set_output_delay {*}$outside -min -0.05 [get_ports {ret_out_data[*]}]
 
-# Reset from the top's synchronizer
-set_input_delay {*}$outside -max $port_far [get_ports rst_n]
+# Reset from the top's synchronizer, or in shift mode from the top's rst_n
+# port through the bypass (reset_far, set by the mode)
+if {![info exists reset_far]} {
+  set reset_far $port_far
+}
+set_input_delay {*}$outside -max $reset_far [get_ports rst_n]
 set_input_delay {*}$outside -min 0.10 [get_ports rst_n]
 
 # Tile number, tied by the top

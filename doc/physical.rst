@@ -23,18 +23,22 @@ Tile
 Size
 ~~~~
 
-A level's area is its synthesized cell area times 1.2, over its target
-utilization. The factor 1.2 covers scan, the clock tree and repair, and the
-utilization leaves room for routing. For the tile the target is 58%. Buffers
-that ABC adds are removed before the count, since placement and repair
-rebuild them where they are needed.
+A level's area is its synthesized cell area times a growth factor, over its
+target utilization. The factor covers scan, port buffers, the clock tree and
+repair, and the utilization leaves room for routing. For the tile the target
+is 58%. Buffers that ABC adds are removed before the count, since placement
+and repair rebuild them where they are needed.
+
+The first routed tile, sized with a factor of 1.2, was 68% full: its cells
+had grown by 41% from synthesis to routing (run record 009). The factor is
+now 1.42, so that the routed tile lands near its target.
 
 =============================================  ==================
 synthesized cells (without ABC buffers)        22,808 (372,585 um2)
-needed core area, 372,585 x 1.2 / 0.58         770,866 um2
-core, square, on whole sites and rows          878.40 x 880.74 um
+needed core area, 372,585 x 1.42 / 0.58        912,191 um2
+core, square, on whole sites and rows          955.20 x 956.34 um
 core margin, west and east / south and north   4.80 um / 7.56 um
-die                                            888.00 x 895.86 um
+die                                            964.80 x 971.46 um
 =============================================  ==================
 
 The core side is rounded up to whole sites (0.48 um) in x and whole rows
@@ -96,7 +100,12 @@ A tile is therefore given 1.2 ns inside, and the SDC puts everything else
 outside: input and output delays of 7.518 - 0.25 - 1.2 = 6.068 ns on the
 column bus, the chain, ``rst_n`` and the scan ports. The spare stays with the
 top, which needs it for the feeder's path to ``u_tile0`` and for the capture
-register.
+register. In ``shift`` the same split holds against the 40 ns period, but for
+``rst_n``: there the reset reaches every reset pin through the synchronizer's
+bypass, a tree of about 2.6 ns at the slow corner, and the tester holds it
+steady while it shifts, so the tile takes half the period and the top the
+other half (the first routed tile missed recovery by 1.88 ns with 1.2 ns
+inside).
 
 The return bus is one cycle from the loop-back register in the east margin,
 through all four tiles, to the capture register at ``u_tile0``'s west pins. A
@@ -331,12 +340,24 @@ for granted. Liberty limits every net, the tree included, to a fanout of 8,
 so the tree is built with leaf clusters of at most 8 sinks, 60 um across, and
 a buffer every 100 um on the trunk.
 
+The tree builder can leave a small gated tree's root driving more loads than
+Liberty's fanout of 8 (16 in one tile run), so right after the tree any
+clock net with more than 8 loads has them split into groups of 8, each
+behind an ``sg13g2_buf_16``.
+
+The flow reads the ``func`` SDC but lifts its case analysis on ``scan_en``:
+repair then buffers that net, which reaches every scan flop (4,125 in a
+tile, left unbuffered in the first routed tile), and hold repair sees the
+shift paths. Sign-off's modes and the timing views keep the case analysis.
+
 Once the tree is built, the SDC is read again with ``clock_tree_built`` set,
 so the port budgets count from the measured mean arrival at each corner.
 Setup and hold are then repaired together, with margins of 0.10 ns and
 0.05 ns.
 
-The repair leaves hold misses on paths that start or end at a port alone. In
+The repair leaves hold misses on paths that start or end at a port alone
+(the search for them uses a margin of 0.15 ns, since routing took one tile
+output 0.08 ns below its estimate after the tree). In
 the tile these are the east outputs (an early register, less the -0.15 ns
 output delay) and the west inputs into late registers, each a few tens of
 picoseconds. We put an ``sg13g2_dlygate4sd1_1`` ahead of each such output's
@@ -378,10 +399,11 @@ long branches and come last. The tiles' registers come later still, about
 0.45 ns after the top's mean on that trial. So each leaf buffer of the
 register tree whose flip-flops are clocked more than 0.1 ns ahead of the
 later of the leaves' 95th percentile and the tiles' registers gets
-``sg13g2_buf_2`` buffers in front of it, one for each 0.1 ns. On the trial
-database this took the leaves' mean arrivals from 2.86 to 3.43 ns to 3.15 to
-3.43 ns. Leaves of clock gates are left alone, since each gate feeds a tree
-of its own. Reports: ``9_cts.tile_clocks.txt`` and ``9_cts.leaves.txt``
+``sg13g2_buf_2`` buffers in front of it, one for each 0.1 ns. The buffers are
+legalized before their delay is measured, and a leaf still more than 0.1 ns
+early gets more in a further round, up to four. The trunk is then aligned
+again to the padded registers. Leaves of clock gates are left alone, since
+each gate feeds a tree of its own. Reports: ``9_cts.tile_clocks.txt`` and ``9_cts.leaves.txt``
 under the level's ``reports/``.
 
 Antenna diodes at the tiles' edges

@@ -42,6 +42,12 @@ proc read_constraints {{mode func}} {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text line]} {
     utl::error FLW 2 "constraints/$level.$mode.sdc: $line"
   }
+  # The flow leaves scan_en free, so that repair buffers its net (over 4,000
+  # scan flops in a tile) and hold repair sees the shift paths; the sign-off
+  # modes and the timing views hold it by case analysis.
+  if {$mode eq "func" && !([info exists ::timing_views] && $::timing_views)} {
+    unset_case_analysis [get_ports scan_en]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -13,6 +13,32 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
 
+# The tree builder can leave a small gated tree's root driving more than the
+# fanout of 8 that Liberty allows (16 in one tile run): such a net's loads
+# are split into groups of 8, each behind a buffer of its own.
+proc split_clock_fanout {} {
+  set split 0
+  foreach net [[odb_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    for {set k 0} {$k < [llength $loads]} {incr k 8} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lrange $loads $k [expr {$k + 7}]] \
+        -buffer_name clock_split_$split
+      incr split
+    }
+  }
+  puts "clock fanout splits: $split"
+}
+
+# Split first, while no parasitics have been estimated: the hooks estimate
+# them, and an insertion after that stops with EST-0104.
+split_clock_fanout
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
@@ -35,7 +61,7 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 
 # room for it.
 # The pins are gathered first, since an insertion invalidates the paths.
 set targets {}
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
   set endpoint [get_property $path endpoint]
   if {[$endpoint is_top_level_port]} {
     set net [[[odb_block] findBTerm [get_full_name $endpoint]] getNet]

@@ -6,6 +6,10 @@ import pya
 # Routing layers and cell outlines only, in the kit's colours, so that the
 # picture stays small
 shown = {(8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0), (189, 0), (189, 4)}
+# A routed layout shows only Metal4 and up, its supply and the outlines:
+# its lower metals fill the picture and make the file large.
+if globals().get("routed", "0") == "1":
+    shown = {(50, 0), (67, 0), (126, 0), (134, 0), (189, 0), (189, 4)}
 width = int(globals().get("width", 1400))
 
 options = pya.LoadLayoutOptions()

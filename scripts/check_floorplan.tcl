@@ -29,18 +29,19 @@ proc judge {passed what} {
 # Targets
 if {$level eq "nlm_tile"} {
   set target_utilization 0.58
+  set target_growth 1.42
   set most_placed 0.66
   set top_signal_layer Metal4
   set top_supply_layer Metal5
   set chain_count {clk 4}
 } else {
   set target_utilization 0.52
+  set target_growth 1.5
   set most_placed 0.62
   set top_signal_layer Metal5
   set top_supply_layer TopMetal2
   set chain_count {clk 4 pclk 1}
 }
-set target_growth 1.2
 
 # Synthesized logic area, buffers and macros left out
 proc synthesized_area {} {

@@ -46,9 +46,16 @@ modes = ["func"]
 output_ns = [-0.05, 3.184]
 
 [[timing.port]]
-name = ["col_in_*", "chain_in_*", "rst_n", "scan_in*"]
+name = ["col_in_*", "chain_in_*", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.1, 38.55]
+
+# The reset through the bypass in shift mode: half the period, the top the
+# other half
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.1, 20.0]
 
 [[timing.port]]
 name = ["col_out_*", "chain_out_*", "scan_out*"]

@@ -2,7 +2,9 @@
 
 # Size
 set utilization 0.58
-set growth 1.2
+# At 1.2 the routed tile was 68% full against its 58% target: scan, the
+# tree, port buffers and repair grew the cells by 41% over synthesis.
+set growth 1.42
 set core_margin {4.8 7.56}
 
 # Routing
@@ -26,6 +28,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set setup_margin 0.1
 set hold_margin 0.05
+# Port paths get a delay cell where hold is under port_hold_margin after the
+# tree: routing took one tile output 0.08 ns below its placement estimate.
+set port_hold_margin 0.15
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_room 0.5
 

@@ -41,6 +41,9 @@ set leaf_pad_cell sg13g2_buf_2
 set leaf_pad_stage 0.1
 set setup_margin 0.1
 set hold_margin 0.05
+# Port paths get a delay cell where hold is under port_hold_margin after the
+# tree: routing took one tile output 0.08 ns below its placement estimate.
+set port_hold_margin 0.15
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_room 0.5
 
@@ -350,24 +353,30 @@ proc balance_register_leaves {} {
   set report [open $build/reports/9_cts.leaves.txt w]
   puts $report [format "%d leaves, mean arrival %.3f to %.3f ns, tiles' registers at about %.3f ns, target %.3f ns" \
     [llength $leaves] [lindex $arrivals 0] [lindex $arrivals end] $::tile_register_arrival $target]
-  set padded 0
+  # Rounds: pads are legalized before their delays are measured, and a leaf
+  # still a stage early after a round gets more in the next.
+  set padded {}
   set stages 0
-  foreach leaf $leaves {
-    lassign $leaf inst arrival
-    set count [expr {int(floor(($target - $arrival) / $leaf_pad_stage))}]
-    if {$count < 1} continue
-    for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $leaf_pad_cell -load_pins [get_pins [$inst getName]/A] \
-        -buffer_name leaf_pad_${padded}_$k
-      incr stages
+  for {set round 1} {$round <= 4} {incr round} {
+    set added 0
+    foreach leaf $leaves {
+      lassign $leaf inst arrival
+      set count [expr {int(floor(($target - $arrival) / $leaf_pad_stage))}]
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $leaf_pad_cell -load_pins [get_pins [$inst getName]/A] \
+          -buffer_name leaf_pad_$stages
+        incr stages
+        incr added
+        dict set padded [$inst getName] 1
+      }
     }
-    incr padded
+    if {!$added} break
+    detailed_placement -max_displacement {1000 1000}
+    estimate_parasitics -placement
+    set leaves [register_leaves]
+    set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+    puts $report [format "round %d: %d buffers added, %d leaves padded with %d in all: mean arrival %.3f to %.3f ns" \
+      $round $added [dict size $padded] $stages [lindex $arrivals 0] [lindex $arrivals end]]
   }
-  # The new buffers are legalized before their delays are measured.
-  detailed_placement -max_displacement {1000 1000}
-  estimate_parasitics -placement
-  set arrivals [lsort -real [lmap leaf [register_leaves] {lindex $leaf 1}]]
-  puts $report [format "%d leaves padded with %d buffers: mean arrival %.3f to %.3f ns" \
-    $padded $stages [lindex $arrivals 0] [lindex $arrivals end]]
   close $report
 }
