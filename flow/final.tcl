@@ -9,6 +9,18 @@ if {![design_is_routed]} {
   utl::error FLW 50 "the database has unrouted nets"
 }
 
+# A net named like an instance stops Yosys from reading the netlist (the
+# top's clock trunk gives its buffers and their output nets one name), so
+# such a net takes a suffix.
+set renamed 0
+foreach net [[odb_block] getNets] {
+  if {[[odb_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Files are written before extraction, which drops the router's patches.
 save_stage 12_final
 write_def $build/12_final.def
