@@ -36,7 +36,7 @@ if {$level eq "nlm_tile"} {
   set chain_count {clk 4}
 } else {
   set target_utilization 0.52
-  set target_growth 1.5
+  set target_growth 1.75
   set most_placed 0.62
   set top_signal_layer Metal5
   set top_supply_layer TopMetal2

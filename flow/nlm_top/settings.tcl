@@ -2,9 +2,11 @@
 
 # Size
 set utilization 0.52
-# The top's strip was 57% full after placement at 1.2, over the 52% target,
-# and its global route overflowed along the strip: 1.5 gives it more rows.
-set growth 1.5
+# The strip's height is set by its horizontal routing as much as by its
+# area. At 1.2 (28 rows) global route overflowed along the strip, and at 1.5
+# with the wider die of the grown tile (32 rows) it did not converge either;
+# 38 rows routed with no overflow. 1.75 gives about 40.
+set growth 1.75
 set core_margin {9.6 7.56}
 set west_margin 72.0
 set east_margin 40.32
