@@ -1,7 +1,7 @@
 NLM filter physical design
 ==========================
 
-The chip is a long, flat block of about 3.7 by 1.15 mm. Four copies of the
+The chip is a long, flat block of about 4.0 by 1.27 mm. Four copies of the
 hardened tile ``nlm_tile`` sit in a row along the north edge, seven
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` memories in a row along the south edge, and
 the top's own logic fills the strip between the two rows and the margins
@@ -44,7 +44,9 @@ die                                            964.80 x 971.46 um
 The core side is rounded up to whole sites (0.48 um) in x and whole rows
 (3.78 um) in y. The margins are whole sites and whole rows too, so that every
 track lines up with the die origin. After placement, with scan flops, port
-buffers and repair, the tile is 62% full (477,000 um2 of cells).
+buffers and repair, the tile was 62% full at the factor of 1.2 (477,000 um2 of
+cells) and 68% after routing; at 1.42 it is 58.4% after routing (run record
+010).
 
 Pins
 ~~~~
@@ -66,7 +68,7 @@ wires with no jog. The order from south to north is the same on both edges:
 ====  ==================================  ==================================
 
 The 228 pins of an edge are spread evenly over the core height on a whole
-number of Metal3 tracks. With 880.74 um that is 9 tracks (3.78 um) apart, and
+number of Metal3 tracks. With 956.34 um that is 9 tracks (3.78 um) apart, and
 the group is centred on the core.
 
 The south edge carries the rest on Metal2. The chains are split into four
@@ -76,7 +78,7 @@ regions from west to east, and chain ``k`` enters at a quarter of region
 edge, where the top's clock and reset come up from the logic strip.
 
 Each return bus bit gets a ``sg13g2_buf_4`` at both of its pins. Port
-buffering leaves out an input that drives only an output, and a bare 888 um
+buffering leaves out an input that drives only an output, and a bare 965 um
 wire would have no buffer at either port.
 
 Port budgets
@@ -158,11 +160,11 @@ west margin, four tiles with three channels, and the east margin.
 
 =======================  ==========  =========================================
 west margin              72.00 um    routing to ``u_tile0``'s west pins
-four tiles               3552.00 um  888.00 um each
+four tiles               3859.20 um  964.80 um each
 three channels           28.80 um    9.60 um each
 east margin              40.32 um    loop-back register
-core width               3693.12 um
-die width                3712.32 um  core margin 9.60 um each side
+core width               4000.32 um
+die width                4019.52 um  core margin 9.60 um each side
 =======================  ==========  =========================================
 
 The west margin carries the column bus (132 wires) up from the feeder and the
@@ -180,20 +182,24 @@ plenty.
 A channel is two halos of 4.8 um, with no rows in it. The bus crosses it on
 straight Metal3 wires, and the top's supply straps pass over it.
 
-The height follows from the area. The top's own logic needs its synthesized
-area times 1.2 over 52% of free rows. The memory band takes 33 rows (118.78 um
-of memory and a 3.78 um halo above its pins), the tile band 237 rows and one
-halo row, and the logic strip in between is made as many full rows as the
-rest of the area needs.
+The height follows from the area and from the strip's routing. The top's own
+logic needs its synthesized area times 1.75 over 52% of free rows. The memory
+band takes 33 rows (118.78 um of memory and a 3.78 um halo above its pins),
+the tile band 257 rows and one halo row, and the logic strip in between is
+made as many full rows as the rest of the area needs. The factor is larger
+than the tile's because the strip carries the buses between the feeder, the
+memories and the tiles along its length: at 1.2 (28 rows) and at 1.5 on the
+wider die (32 rows) global route did not converge, while 38 rows routed with
+no overflow (run records 007 and 012).
 
 =============================================  ==================
-top's logic (without ABC buffers)              244,291 um2
-needed free area, 244,291 x 1.2 / 0.52         563,748 um2
-free rows beside memories and tiles            180,906 um2
-logic strip                                    28 rows (105.84 um)
-free area in rows                              571,786 um2
-core height                                    1130.22 um
-die                                            3712.32 x 1145.34 um
+top's logic (without ABC buffers)              245,893 um2
+needed free area, 245,893 x 1.75 / 0.52        827,524 um2
+free rows beside memories and tiles            226,993 um2
+logic strip                                    40 rows (151.20 um)
+free area in rows                              831,841 um2
+core height                                    1251.18 um
+die                                            4019.52 x 1266.30 um
 =============================================  ==================
 
 The die is thus a little over 3:1. Rows are cut under every macro and its
@@ -205,7 +211,7 @@ Macros
 
 The tiles stand in the north row with their tops on the core edge, ``u_tile0``
 westmost, all in R0. The first lies 72 um from the core's west edge, so its x
-(81.60 um) and y (241.92 um with the current height) are on the site and track
+(81.60 um) and y (287.28 um with the current height) are on the site and track
 grid, and its pins land on the top's Metal3 tracks.
 
 The memories stand in the south row on the core edge, 9.6 um apart, starting
@@ -261,7 +267,7 @@ The top routes signals on Metal1 to Metal5. Its grid is:
 
 ===========  ===============================================================
 Metal1       rails on the rows, 0.44 um, joined to TopMetal1 by via stacks
-Metal5       across each memory, 2.0 um wide, pitch 12 um, joining the
+Metal5       across each memory, 2.0 um wide, pitch 30 um, joining the
              memory's Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to
              TopMetal1
 TopMetal1    straps 3.0 um wide, pitch 75.6 um, over the whole core,

@@ -52,8 +52,10 @@ set port_hold_room 0.5
 # Routing
 # Metal3 carries the strip's long horizontal buses, and Metal2 and Metal4 the
 # feeder's wires up the west margin beside tile 0's pins, so all three are
-# derated less than in the tile (at 0.65 and 0.15, 19 gcells overflowed there).
-set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.15}
+# derated less than in the tile (at 0.65 and 0.15, 19 gcells overflowed
+# there; at 0.5 and 0.1 on the taller tile, whose lowest west pins sit 55 um
+# above its edge, 8 gcells did where all the feeder's wires pass below them).
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 set detail_route_threads 8
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_slack_allowance 0.15
