@@ -65,8 +65,22 @@ set route_slack_allowance 0.15
 # own that starts at the register tree's root, so they are clocked early. Their
 # read path is the one that binds, and their address has time to spare. One
 # buffer stands at each memory's clock pin, to keep the slew there sharp.
+# Flow-only exception
+# The flow leaves scan_en free (flow/common.tcl), and its input delay counts
+# from clk, so its paths to pclk's flops have no common period with it and
+# read -6.7 ns, which repair cannot mend and which hid every real miss. Every
+# sign-off mode holds scan_en constant, so these paths do not exist there;
+# the flow drops them in the stages that repair. An exception set in a
+# session survives the SDC being read again.
+proc flow_only_exceptions {} {
+  if {[llength [get_clocks -quiet pclk]]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  }
+}
+
 proc before_clock_tree {} {
   global sram_master memory_clocks tile_clocks
+  flow_only_exceptions
   set memory_clocks {}
   set tile_clocks {}
   foreach inst [[odb_block] getInsts] {
@@ -253,6 +267,7 @@ proc tile_trunk_align {} {
 # tile cross a channel only and get none.
 proc before_global_route {} {
   global build
+  flow_only_exceptions
   set block [odb_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
