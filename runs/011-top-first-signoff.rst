@@ -54,3 +54,19 @@ own timing report cannot be taken for the slow corner.
 
 Figures: cell area 388,654 um2, 21,934 placed cells, 105,299 cells in all
 levels, wire 1,528 mm, clock latency 2.59 ns at slow.
+
+The project's own checks on this run and the first tile (``scripts/hier``,
+run by hand in the order of ``make signoff``)::
+
+  flat_timing: CANNOT RUN: slow func: 10 drivers lack parasitics for some of their loads, such as tile_clock_0/X
+    (before stopping: slow func: setup wns -1.218 (106 endpoints), hold wns -0.082 tns -4.009 (99 endpoints), 4 tiles)
+  clock_tree: CANNOT RUN: slow func: 10 clock-network drivers lack parasitics, such as tile_clock_0/X
+  clock_slew: NOT APPLICABLE: the SDCs set no set_max_transition -clock_path
+  hold_buffers: PASS: nlm_tile 0.66%, nlm_top 3.34% against under 8.0%
+  utilization: FAIL, 2 misses: nlm_tile 68.03% (target 58.0%), nlm_top 54.63% (target 52.0%)
+  channels: PASS: 3 channels at most 12.0 um, 684 pin pairs
+  tm2_spacing: PASS: 5.0 um beside lines wider than 5.0 um over runs above 50.0 um
+
+The two that could not run stopped on the same trunk nets as sign-off's
+parasitics check. Flat hold (-0.082 ns on 99 endpoints) is worse than the
+top's own sign-off figure (-0.008 ns), which times the tiles by their views.
