@@ -70,3 +70,8 @@ run by hand in the order of ``make signoff``)::
 The two that could not run stopped on the same trunk nets as sign-off's
 parasitics check. Flat hold (-0.082 ns on 99 endpoints) is worse than the
 top's own sign-off figure (-0.008 ns), which times the tiles by their views.
+
+``scripts/scan_shift/run.sh nlm_top`` stopped on the same names::
+
+  %Error: .../netlist.v:182069:25: Found definition of 'tile_clock_0' as a CELL but expected a variable
+  scan_shift nlm_top: FAIL, error: Verilator build failed
