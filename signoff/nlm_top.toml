@@ -72,3 +72,25 @@ input_ns = [0.0, 10.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Register map: bits that no register holds read as zero, and write data
+# bits that no register takes are ignored (NLM filter interface, registers)
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "register bits that the map leaves unused read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits that the map leaves unused are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the register file answers every transfer with no wait state"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the input counts each frame by its descriptor, so tlast is not used (specification, frames)"

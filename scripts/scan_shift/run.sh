@@ -103,9 +103,10 @@ check_netlist() {
     sources+=("$sram_models/$macro.v" "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
   done
   # The clock gate models are latches and the memory models take width and
-  # timing shortcuts. Verilator only warns about both.
+  # timing shortcuts. Verilator only warns about both. The clock tree's dummy
+  # loads at the top leave their outputs open (PINMISSING).
   verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
-    -Wno-LATCH -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
+    -Wno-LATCH -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MULTIDRIVEN -Wno-PINMISSING \
     --top-module scan_shift_tb --Mdir "$folder/obj" \
     $(printf '%s\n' "${sources[@]}" | awk '!seen[$0]++') "$netlist" "$folder/scan_shift_tb.sv" \
     > "$folder/verilator.log" 2>&1 || { tail -20 "$folder/verilator.log"; echo "error: Verilator build failed"; return 1; }
