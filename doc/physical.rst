@@ -534,30 +534,21 @@ make target                what it runs
                            bad-input test (about 2 minutes)
 =========================  =================================================
 
-Placed results
---------------
+Results
+-------
 
-=================================  ===============  ===============
-                                   tile             top
-=================================  ===============  ===============
-standard cells after placement     477,488 um2      328,800 um2
-utilization of free rows           62%              57%
-worst setup slack, slow corner     +0.24 ns         -0.25 ns
-total negative slack               0                -0.25 ns
-=================================  ===============  ===============
+The run table and records in ``runs/`` hold every run's figures; this
+section keeps only what the flow's design rests on. At the first sizes
+(factor 1.2), the placed tile was 62% full with +0.24 ns of setup, and the
+top missed setup only on ``s_axis_tuser`` to ``s_axis_tready`` (-0.25 ns),
+which the RTL then ended with a ``TREADY`` from flops (record 006).
 
-Setup is judged at the slow corner with scan flops, clock gates, derates and
-uncertainty, on placement parasitics and ideal clocks. Now that ``apb_regs``
-registers its response, the top misses on one path only,
-``s_axis_tuser`` to ``s_axis_tready``. It is combinational from an input to
-an output, with 0.87 ns between the 3.4 ns input and the 3.0 ns output, and
-has missed by up to 0.4 ns in earlier runs of the RTL. A ``TREADY`` from a
-register would end that.
-
-After the tree, the tile meets setup by 0.04 ns and hold by 0.04 ns, with
-217 port hold cells and 9% more cell area (526,087 um2). Global route has no
-overflow, and its parasitics read setup 0.49 ns worse than placement did.
-Repair on them brought it back to +0.12 ns with hold at +0.006 ns.
+The routed tile at the factor of 1.42 signed off but for one antenna net and
+one output hold miss of 0.033 ns (record 010). The routed top on it missed
+setup by 0.892 ns at the slow corner, on long control nets along the strip,
+and its register clocks spread over 1.07 ns once extracted (record 013):
+the estimates that the tree stage balances on do not hold for the strip's
+long clock branches.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail
