@@ -1,0 +1,30 @@
+name,figure,value
+nlm_tile,bench_cycles,12092
+nlm_tile,bench_mpixels_per_s,29.56
+nlm_tile,cell_area_um2,533435
+nlm_tile,core_area_um2,913496
+nlm_tile,die_area_um2,937265
+nlm_tile,excepted_endpoints,0
+nlm_tile,exceptions,4
+nlm_tile,hold_slack_ns,-0.033054
+nlm_tile,period_ns,7.518
+nlm_tile,power_mw,44.5198
+nlm_tile,setup_slack_ns,0.018217
+nlm_tile,synth_cells,24184
+nlm_tile,timed_endpoints,17036
+nlm_tile,wire_length_um,1.20116e+06
+nlm_top,bench_cycles,12092
+nlm_top,bench_mpixels_per_s,29.56
+nlm_top,cell_area_um2,405778
+nlm_top,core_area_um2,5.00512e+06
+nlm_top,die_area_um2,5.08992e+06
+nlm_top,excepted_endpoints,1168
+nlm_top,exceptions,14
+nlm_top,hold_slack_ns,0.02179
+nlm_top,max_delays_ns,67.518
+nlm_top,period_ns,7.518
+nlm_top,power_mw,219.887
+nlm_top,setup_slack_ns,-0.891949
+nlm_top,synth_cells,15282
+nlm_top,timed_endpoints,15702
+nlm_top,wire_length_um,1.58838e+06
