@@ -101,8 +101,8 @@ explain the register comparison, which has no time in it. The command's
 help says that the comparison most often fails because the layout is older
 than the RTL; here the top was synthesized from the frozen RTL in the same
 run. An earlier difference between Yosys's reading of the RTL and
-Verilator's (a variable part-select in ``stream_out``, rewritten in milestone
-one) is another candidate, since the register comparison reads the RTL with
+Verilator's (a variable part-select in ``stream_out``, rewritten before the
+freeze) is another candidate, since the register comparison reads the RTL with
 Yosys. Neither reading was tested.
 
 The project's own checks on this top and the tile of record 010
