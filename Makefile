@@ -75,22 +75,35 @@ ci:
 	scripts/ci.sh
 
 # Full sign-off: every level from a clean build to GDS, the sign-off command,
-# then the project's own checks across the hierarchy
+# then the project's own checks across the hierarchy. Every step runs, and
+# the target fails if any of them did. The tile's sign-off runs beside the
+# top's flow, which needs only the tile's views: 7 jobs there and the flow's
+# 4 to 8 threads fill the 15 cores. The release run is
+# make signoff SIGNOFF_ARGS="--release --record".
 .PHONY: signoff
+SIGNOFF_ARGS ?=
+.PHONY: signoff-tile signoff-top
 signoff: clean-tile clean-top
-	$(MAKE) top-final
-	signoff run signoff/nlm_tile.toml -j 8 --out build/signoff/nlm_tile
-	signoff run signoff/nlm_top.toml -j 8 --out build/signoff/nlm_top
-	scripts/hier/flat_timing.tcl
-	scripts/hier/clock_tree.tcl
-	scripts/hier/clock_slew.tcl
-	scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb
-	scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb
-	scripts/hier/channels.tcl --nlm_top build/nlm_top/13_final.odb
-	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds build/nlm_top/13_final.gds
-	scripts/scan_shift/run.sh nlm_top
-	scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/13_final.v
-	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v
+	status=0; \
+	$(MAKE) -k -j2 signoff-tile top-final || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	scripts/hier/flat_timing.tcl || status=1; \
+	scripts/hier/clock_tree.tcl || status=1; \
+	scripts/hier/clock_slew.tcl || status=1; \
+	scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb || status=1; \
+	scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb || status=1; \
+	scripts/hier/channels.tcl --nlm_top build/nlm_top/13_final.odb || status=1; \
+	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds build/nlm_top/13_final.gds || status=1; \
+	scripts/scan_shift/run.sh nlm_top || status=1; \
+	scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/13_final.v || status=1; \
+	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v || status=1; \
+	exit $$status
+
+signoff-tile: tile-views
+	signoff run signoff/nlm_tile.toml -j 7 $(SIGNOFF_ARGS) --out build/signoff/nlm_tile
+
+signoff-top: top-final
+	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
 
 # Hand-off views for chip integration and their checks
 # The views are written from each level's final database and never rebuild

@@ -22,6 +22,18 @@ if {[info procs before_eco_repair] ne ""} {
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Nets that the trims and repair change or add have no extracted wires, and
+# without an estimate repair took them as bare pins: on the top of record 017
+# it left a buf_1 that drove 0.24 pF of routed wire with a 1.5 ns slew, timed
+# at +0.05 ns and extracted at -1.06 ns. Placement estimates are made for
+# every net, and the extraction is read over them again, so that only the
+# new and changed nets keep an estimate. A trimmed net keeps its extracted
+# wire without the pin that the trim took (STA-1651).
+estimate_parasitics -placement
+foreach {corner scale} $capacitance_scale {
+  read_spef -corner $corner $build/12_eco_before.$corner.spef
+}
+
 # Repair
 # Slew and capacitance first, with a margin, then setup at the slow corner
 # and hold at the fast one. Buffers that repair adds get estimated wires,

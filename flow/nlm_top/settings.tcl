@@ -31,12 +31,22 @@ set scan_chains {
 }
 
 # Placement
-set place_density 0.75
+# Repair after the tree and at global route adds buffers where the strip is
+# already full. At 0.75 the strip's middle stood at 80 to 86% in 100 um bins
+# after placement, and legalization put repair's buffers and moved flops up
+# to 365 um from where repair had timed them (record 017): a buf_1 that
+# repair had placed beside its loads drove 0.68 pF from 850 um away. 0.6
+# leaves room beside each cell, and the strip's empty east end takes the
+# spread.
+set place_density 0.6
 
 # Clock tree and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# A clock gate whose registers span more than this in x gets a tree for each
+# group of its registers within the span (see split_gated_clocks)
+set gated_group_span 300.0
 # Clock taps: the trim buffer put ahead of an early tap, and the delay that
 # one such buffer adds there (slow corner)
 set trim_cell sg13g2_buf_2
@@ -157,9 +167,69 @@ proc centroid {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# Gated trees
+# The tree builder's H-tree over a gate's registers spread along the strip
+# (each block tag entry's 87 registers over 1.7 mm) left leaf buffers over
+# 1 mm from their registers, and a clock-pin slew of 327.8 ps at the typical
+# corner (record 017). A gate whose registers span more than gated_group_span
+# in x drives a buffer beside it, and that buffer drives one buffer at the
+# middle of each group of registers within the span. The tree builder then
+# builds a tree under each group's buffer, and not under the gate.
+proc split_gated_clocks {} {
+  global gated_group_span gated_tree_nets
+  set block [odb_block]
+  set gated_tree_nets {}
+  set gate_index 0
+  set groups_made 0
+  foreach inst [$block getInsts] {
+    if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    set groups {}
+    set group {}
+    set first 0
+    foreach sink $sinks {
+      lassign $sink x iterm
+      if {[llength $group] && $x - $first > [dbu $gated_group_span]} {
+        lappend groups $group
+        set group {}
+      }
+      if {![llength $group]} {
+        set first $x
+      }
+      lappend group $iterm
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} {
+      lappend gated_tree_nets [$net getName]
+      continue
+    }
+    lassign [$inst getLocation] gx gy
+    set drive [clock_buffer clock_gated_${gate_index}_drive $net $gx $gy]
+    set k 0
+    foreach group $groups {
+      lassign [centroid $group] cx cy
+      set group_net [clock_buffer clock_gated_${gate_index}_group_$k $drive $cx $cy]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lappend gated_tree_nets [$group_net getName]
+      incr k
+      incr groups_made
+    }
+    incr gate_index
+  }
+  puts "gated trees: $gate_index gates split into $groups_made groups"
+}
+
 proc before_clock_tree {} {
   global sram_master memory_clocks tile_clocks clock_regions feed_spacing
   set block [odb_block]
+  split_gated_clocks
   set clock_net [[$block findBTerm clk] getNet]
 
   # Tile and memory pins leave the net
@@ -267,7 +337,7 @@ proc before_clock_tree {} {
 }
 
 # Nets that the tree builder builds trees from: the regions' roots, every
-# clock gate's output and pclk
+# clock gate's output or its groups' buffers, and pclk
 proc clock_tree_nets {} {
   global clock_regions
   set nets [list pclk]
@@ -277,12 +347,8 @@ proc clock_tree_nets {} {
       lappend nets [[[$root findITerm X] getNet] getName]
     }
   }
-  foreach inst [[odb_block] getInsts] {
-    if {[string match *slgcp* [[$inst getMaster] getName]]} {
-      lappend nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-  return $nets
+  global gated_tree_nets
+  return [concat $nets $gated_tree_nets]
 }
 
 # Mean late arrival of clk at the flip-flops below one root, slow corner
@@ -377,7 +443,69 @@ proc before_eco_repair {} {
   clock_trim 12_eco 1
 }
 
+# Far leaves
+# The tree builder's leaf nets can take a register far from their buffer: a
+# region's tree over the east margin and the strip gave one leaf with five
+# registers beside its buffer and one 1 mm away (0.34 ns of slew at the slow
+# corner on global-route estimates). Such a register moves to the nearest
+# leaf net of the same tree whose buffer is within the limit and that has
+# room under Liberty's fanout limit of 8.
+proc regroup_far_leaves {limit} {
+  set block [odb_block]
+  set limit [dbu $limit]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver eq "" || !$flops} continue
+    if {![regexp {^clkbuf_(?:leaf_)?[0-9_]+(?:_f)?_(.+)$} [$driver getName] -> tree]} continue
+    set box [$driver getBBox]
+    dict lappend leaves $tree [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set moved 0
+  set left 0
+  dict for {tree nets} $leaves {
+    foreach entry $nets {
+      lassign $entry net dx dy
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+        set best ""
+        set best_distance $limit
+        foreach other $nets {
+          lassign $other other_net ox oy
+          if {$other_net eq $net || [llength [$other_net getITerms]] > 8} continue
+          set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$distance <= $best_distance} {
+            set best $other_net
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          incr left
+          puts "far leaf register left: [[$iterm getInst] getName], [microns [expr {abs($x - $dx) + abs($y - $dy)}]] um from its leaf buffer"
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "far leaf registers moved: $moved, left: $left"
+}
+
 proc after_clock_tree {} {
+  regroup_far_leaves 250.0
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   clock_trim 9_cts 3
