@@ -404,17 +404,36 @@ tree builder:
 - The tree builder then builds a tree from each region root and from each
   clock gate's output, with clusters of at most 8 sinks, 60 um across, and
   one from ``pclk``.
+- A clock gate whose registers span more than 300 um of the strip drives one
+  ``sg13g2_buf_16`` beside it, and that buffer drives one buffer in the
+  middle of each group of the gate's registers that lies within 300 um; the
+  tree builder builds a tree under each group's buffer instead of under the
+  gate. The block tags' eight entries, 87 registers each, are spread over up
+  to 2.2 mm of the strip, since each entry's bits go to units at both ends.
+  Under one tree per gate, the tree builder's H-tree over so long and flat a
+  box left leaf buffers over 1 mm from their registers, and a clock-pin slew
+  of 327.8 ps at the typical corner against the limit of 150 ps (record
+  017). With the groups, 14 gates give 58 groups.
+- After the tree, a register more than 250 um from its leaf buffer moves to
+  the nearest leaf net of the same tree whose buffer is within 250 um and
+  has room under the fanout limit of 8. A region's tree over the east margin
+  and the strip had left one register 1 mm from its leaf buffer (0.34 ns of
+  slew at slow on global-route estimates).
 - The memories get a branch from the trunk's root: one ``sg13g2_buf_16``
   in the middle of the memory row and one at each memory's clock pin. They
-  are clocked ahead of the top's registers, which helps their read path, the
-  one that binds, at the cost of some of the time that their address inputs
-  have to spare.
+  are clocked 0.9 ns ahead of the top's registers at the slow corner. Their
+  read-data registers stand at the memories' output pins, so the read path
+  needs little of that lead, while the address and data inputs lose all of
+  it. With the branch's own lead of 2.1 ns, the routed top read +2.86 ns on
+  the read paths and -0.17 ns on the inputs (record 018); 0.9 ns leaves
+  both with more than 1 ns.
 
 A region's tree is shorter than the tile's, so its registers would come
 early. The delay that a region needs is added once, ahead of its roots: one
 ``sg13g2_buf_2`` (about 0.1 ns at the slow corner) for each 0.1 ns that the
 region's mean register arrival lies before the latest of the regions' and
-the tiles' registers. A tile whose registers come early gets the same at its
+the tiles' registers. The memory branch gets the same ahead of its middle
+buffer, to the target less its lead. A tile whose registers come early gets the same at its
 pin buffer. This is done in three rounds right after the tree, on placement
 estimates, since a buffer's delay is measured only once it is placed; again
 on global-route parasitics before the route; and a last time in the ECO
@@ -507,13 +526,24 @@ database and writes ``build/<level>/<n>_<stage>.odb``.
 11     detail_route       fill cells, detailed route, one antenna round
 12     eco                extraction, then on its parasitics: clock trims
                           (top), slew and capacitance, setup at slow, hold
-                          at fast, port hold cells; a new route of the whole
-                          block along the updated guides, antenna rounds
+                          at fast, port hold cells; new guides for the
+                          changed nets, a new detailed route of the whole
+                          block, antenna rounds
 13     final              database, DEF, netlist and GDS, setup at slow and
                           hold at fast on extracted parasitics
 14     views              tile only: abstract LEF and one Liberty a corner,
                           from the routed tile
 =====  =================  ===================================================
+
+Placement aims at a density of 0.6 at the top. At 0.75 the strip's middle
+was 80 to 86% full in 100 um bins after placement, while its east end
+stayed empty, and every later repair had to legalize its cells where there
+was no room: the legalizer moved repair cells and flops up to 365 um from
+where repair had timed them, so that global route's repair read +0.10 ns
+and its result -1.03 ns, on a ``sg13g2_buf_1`` that drove 0.68 pF from
+850 um away (record 017). At 0.6 the logic spreads into the east end, no
+legalization after the tree moves a cell more than 26 um, and global route
+reads +0.112 ns (record 018).
 
 ``flow/run.sh`` runs a level's stages in order and skips a stage whose inputs
 (the previous stage's stamp, its scripts, settings and SDC) hash to the stamp
@@ -540,8 +570,18 @@ wires that sign-off will. A new route on the routed wires failed its own
 connectivity check on some 2,500 untouched nets of the tile, whose wires end
 at pin access points that the new run does not choose, and read back its
 joins to the ports as diagonal wires, so the stage removes every signal wire
-and routes the block again along the global route's guides. Its margins are
-10% on slew and capacitance and 0.05 ns on setup and hold.
+and routes the block again. Global route follows the stage's changes
+incrementally, so that only the nets that the trims and the repair touch get
+new guides and all others keep those of the extracted route. A whole new
+global route took the long nets elsewhere than the route that the repair was
+timed on (the tile lost 0.117 ns of setup that way, record 018). Its margins are
+10% on slew and capacitance and 0.05 ns on setup and hold. Nets that the
+trims and the repair add or change have no extracted wire, so the stage
+estimates every net from placement first and reads the extraction over the
+estimates again: only new and changed nets keep an estimate. Without that,
+repair took the new nets as bare pins and left, in the top of record 017, a
+``sg13g2_buf_1`` driving 0.24 pF of routed wire with a 1.5 ns slew, timed at
++0.05 ns and extracted at -1.06 ns.
 
 The tile's abstract is written from the routed database, with its
 obstructions widened to the whole tile on every layer it uses. Each corner's

@@ -1,5 +1,5 @@
-# Closure on the routed database: repair on extracted parasitics, then an
-# incremental route of the cells and nets that changed
+# Closure on the routed database: repair on extracted parasitics, new guides
+# for the nets that changed, and a new detailed route
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage
@@ -14,13 +14,20 @@ foreach inst [[odb_block] getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Global route from here on follows every change to a net, so that only the
+# nets that the trims and repair touch get new guides, and all others keep
+# those of the route that was extracted.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # A level's own changes first (the top's clock trims), so that they are
 # legalized with the repair's cells
 if {[info procs before_eco_repair] ne ""} {
   before_eco_repair
 }
-
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Nets that the trims and repair change or add have no extracted wires, and
 # without an estimate repair took them as bare pins: on the top of record 017
@@ -64,12 +71,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every signal wire is removed and the router connects the whole block
-# afresh along new guides. An incremental run on the routed wires
-# failed its connectivity check on some 2,500 untouched nets of the tile,
-# whose old wires end at pin access points that the new run does not choose,
-# and it reads back its own off-grid joins to the ports as diagonal wires
-# (DRT-1010).
+# Guides for the changed nets
+# A full global route after the repair took the long nets elsewhere than the
+# extracted route that the repair was timed on: the tile lost 0.117 ns of
+# setup and the top of record 017 1.1 ns. Should the changed nets not fit
+# the old guides' congestion, the whole block is routed globally again.
+if {[catch {global_route -end_incremental} message]} {
+  puts "incremental global route failed ($message), routing the whole block"
+  global_route -congestion_iterations 50
+}
+
+# Every signal wire is removed and the detailed router connects the whole
+# block again along the guides. A new route on the routed wires failed its
+# connectivity check on some 2,500 untouched nets of the tile, whose old
+# wires end at pin access points that the new run does not choose, and read
+# back its own off-grid joins to the ports as diagonal wires (DRT-1010).
 set rerouted 0
 foreach net [[odb_block] getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
@@ -78,14 +94,6 @@ foreach net [[odb_block] getNets] {
 }
 set changed [expr {[llength [[odb_block] getInsts]] - [dict size $before]}]
 puts "cells added $changed, nets rerouted $rerouted"
-
-# Guides afresh for the whole block, with the global route stage's layer
-# derating: an incremental route from a fresh session overflowed at the top
-# (GRT-0232).
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50
 
 # Route
 filler_placement $fill_cells

@@ -51,6 +51,12 @@ set gated_group_span 300.0
 # one such buffer adds there (slow corner)
 set trim_cell sg13g2_buf_2
 set trim_stage 0.1
+# The memories' clock leads the registers' by this much. The read-data
+# registers stand at the memories' pins, so the read path needs little of
+# the lead, and the address and data inputs lose all of it: with the
+# branch's own 2.1 ns lead the routed top read +2.86 ns on the read paths
+# and -0.17 ns on the inputs (record 018).
+set memory_lead 0.9
 # Repeater spacing of the trunk's feed, in um
 set feed_spacing 400.0
 set setup_margin 0.1
@@ -385,7 +391,7 @@ proc mean_register_arrival {root} {
 # once it is placed. A round on extracted parasitics is the last, since the
 # new buffers' wires are not extracted until the block is routed again.
 proc clock_trim {name rounds} {
-  global clock_regions trim_cell trim_stage build
+  global clock_regions trim_cell trim_stage build sram_master memory_lead
   set block [odb_block]
   if {![info exists clock_regions]} {
     set clock_regions [find_clock_regions]
@@ -404,11 +410,19 @@ proc clock_trim {name rounds} {
       set inst [$block findInst tile_clock_$tile]
       lappend arrivals $inst [expr {[get_property [get_pins u_tile$tile/clk] arrival_max_rise] + $insertion}]
     }
+    # The memories are trimmed to the target less their lead, and so do not
+    # set the target.
+    set memory_arrival 0.0
+    set memory_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name == A_CLK"]
+    foreach pin $memory_pins {
+      set memory_arrival [expr {$memory_arrival + [get_property $pin arrival_max_rise] / [llength $memory_pins]}]
+    }
     # The target is set in the first round only: a later round's latest
     # root can be one that a trim buffer took a little past it.
     if {$round == 1} {
       set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     }
+    lappend arrivals [$block findInst memory_clock_root] [expr {$memory_arrival + $memory_lead}]
     puts $report [format "round %d: target %.3f ns" $round $target]
     set added 0
     foreach {inst arrival} $arrivals {
