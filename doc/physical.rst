@@ -526,9 +526,10 @@ database and writes ``build/<level>/<n>_<stage>.odb``.
 11     detail_route       fill cells, detailed route, one antenna round
 12     eco                extraction, then on its parasitics: clock trims
                           (top), slew and capacitance, setup at slow, hold
-                          at fast, port hold cells; new guides for the
-                          changed nets, a new detailed route of the whole
-                          block, antenna rounds
+                          at fast, port hold cells, memory input buffers
+                          (top); new guides for the changed nets, a new
+                          detailed route of the whole block, antenna
+                          rounds; twice at the top
 13     final              database, DEF, netlist and GDS, setup at slow and
                           hold at fast on extracted parasitics
 14     views              tile only: abstract LEF and one Liberty a corner,
@@ -582,6 +583,15 @@ estimates again: only new and changed nets keep an estimate. Without that,
 repair took the new nets as bare pins and left, in the top of record 017, a
 ``sg13g2_buf_1`` driving 0.24 pF of routed wire with a 1.5 ns slew, timed at
 +0.05 ns and extracted at -1.06 ns.
+
+Each new route still moves some repaired paths: on the trial top of record
+018 a repair to +0.05 ns came out between -0.11 and +0.05 ns. The top
+therefore repairs to 0.1 ns of setup and 20% of slew and capacitance, and
+takes a second round on the first round's extraction, which changes far
+fewer nets. A memory input whose slew is over 0.45 ns after repair (its
+limit is 0.595 ns) gets a buffer of its own at the pin, since the route's
+last stretch along the memory's pin row came out up to 0.09 ns over what
+repair had estimated.
 
 The tile's abstract is written from the routed database, with its
 obstructions widened to the whole tile on every layer it uses. Each corner's

@@ -51,6 +51,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_rounds 1
 set eco_trim_cell sg13g2_buf_1
 set eco_trim_room 0.15
 set eco_antenna_margin 30

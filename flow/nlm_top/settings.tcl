@@ -457,6 +457,24 @@ proc before_eco_repair {} {
   clock_trim 12_eco 1
 }
 
+# Memory input buffers
+# A memory's input pin allows 0.595 ns of slew at the slow corner. Repair
+# buffers such a net from its estimate, and the route's last stretch along
+# the memory's pin row then came out up to 0.09 ns over (record 018). A pin
+# whose slew is over three quarters of the limit gets a buffer of its own,
+# which the insertion places at the pin.
+proc after_eco_repair {} {
+  global sram_master
+  set memories [get_cells -hierarchical -filter "ref_name == $sram_master"]
+  set buffered 0
+  foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= 0.45} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name memory_input_
+    incr buffered
+  }
+  puts "memory input buffers: $buffered"
+}
+
 # Far leaves
 # The tree builder's leaf nets can take a register far from their buffer: a
 # region's tree over the east margin and the strip gave one leaf with five
@@ -611,10 +629,14 @@ proc before_global_route {} {
 # Margins in percent for slew and capacitance, in ns for slack. A port hold
 # miss without room for a delay cell gets a plain buffer, which adds about
 # 40 ps at the fast corner.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.05
+# The strip's long nets came out of the ECO's route with up to 14% more slew
+# and 4% more capacitance than repair had estimated at 10%, and repaired
+# paths up to 0.15 ns slower (record 018).
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+set eco_rounds 2
 set eco_trim_cell sg13g2_buf_1
 set eco_trim_room 0.15
 set eco_antenna_margin 30
