@@ -77,16 +77,29 @@ ci:
 # Full sign-off: every level from a clean build to GDS, the sign-off command,
 # then the project's own checks across the hierarchy. Every step runs, and
 # the target fails if any of them did. The tile's sign-off runs beside the
-# top's flow, which needs only the tile's views: 7 jobs there and the flow's
-# 4 to 8 threads fill the 15 cores. The release run is
-# make signoff SIGNOFF_ARGS="--release --record".
-.PHONY: signoff
-SIGNOFF_ARGS ?=
-.PHONY: signoff-tile signoff-top
+# top's flow, which needs only the tile's views, and the top's beside the
+# tile's when that takes longer: up to 15 jobs. The runs write their figures
+# to runs/signoff.csv, which the release run then compares with.
+.PHONY: signoff signoff-run signoff-tile signoff-top signoff-checks release
+SIGNOFF_ARGS ?= --record
+
 signoff: clean-tile clean-top
+	$(MAKE) signoff-run
+
+signoff-run:
 	status=0; \
-	$(MAKE) -k -j2 signoff-tile top-final || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k -j2 signoff-tile signoff-top || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-tile: tile-views
+	signoff run signoff/nlm_tile.toml -j 7 $(SIGNOFF_ARGS) --out build/signoff/nlm_tile
+
+signoff-top: top-final
+	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
+
+signoff-checks:
+	status=0; \
 	scripts/hier/flat_timing.tcl || status=1; \
 	scripts/hier/clock_tree.tcl || status=1; \
 	scripts/hier/clock_slew.tcl || status=1; \
@@ -99,11 +112,18 @@ signoff: clean-tile clean-top
 	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v || status=1; \
 	exit $$status
 
-signoff-tile: tile-views
-	signoff run signoff/nlm_tile.toml -j 7 $(SIGNOFF_ARGS) --out build/signoff/nlm_tile
+# The release bars at both levels on the databases of make signoff, in
+# folders of their own. The command compares each figure with the record
+# that make signoff wrote, and will not record in the same run.
+.PHONY: release-tile release-top
+release:
+	$(MAKE) -k -j2 release-tile release-top
 
-signoff-top: top-final
-	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
+release-tile:
+	signoff run signoff/nlm_tile.toml -j 7 --release --out build/release/nlm_tile
+
+release-top:
+	signoff run signoff/nlm_top.toml -j 8 --release --out build/release/nlm_top
 
 # Hand-off views for chip integration and their checks
 # The views are written from each level's final database and never rebuild
