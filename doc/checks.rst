@@ -144,7 +144,7 @@ nlm_tile   ``8_detail_place``  pass, chains of 1029, 1029, 1029,  27 s
 nlm_tile   self-test           pass                               65 s
 nlm_top    ``8_detail_place``  fail                               4 s
 nlm_top    ``13_final``        pass, chains of 4849, 4850, 4849,  n/a
-                               4854 and 99 flops (record 017)
+                               4854 and 99 flops (records 017, 019)
 =========  ==================  =================================  ========
 
 The placed top failed for two reasons. Its netlist drove ``scan_out[3:0]``
@@ -292,7 +292,7 @@ nlm_top    RTL                        pass, 1451 samples and 7 reads,      4 s
                                       8 beats out, 224 tile beats
 nlm_top    self-test on the RTL       pass, 3 of 3 bad copies fail         25 s
 nlm_top    ``13_final``               pass, 1451 samples, 8 beats out,     n/a
-                                      224 tile beats (record 017)
+                                      224 tile beats (records 017, 019)
 =========  =========================  ===================================  ========
 
 The top's RTL failed until the scheduler was changed. The frame table's
@@ -306,4 +306,4 @@ each entry after reset. The X reached ``issue_valid``, the tiles'
 their pass has no live frame. The two-state testbenches cannot see the change,
 because ``ready1`` and ``ready2`` already require a live frame, and the top's
 bench, coverage and mutant checks pass on the changed RTL. The top rebuilt
-from it passes on its final netlist as well (record 017).
+from it passes on its final netlist as well (records 017 and 019).

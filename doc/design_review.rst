@@ -85,14 +85,14 @@ Findings of the plan review
      - ``scripts/check_floorplan.tcl`` on the placed tile (CI) and the
        utilization check of ``make signoff``. The factor of 1.2 gave 68%
        (record 009), and at 1.42 the routed tile was 58.39% (records 010 and
-       013). At 1.435 it is 57.97% (record 014).
+       013). At 1.435 it is 57.89% (record 019).
    * - DR8
      - The usable stage time was 0.6 ns optimistic, since scan-flop setup at
        the slow corner is 0.5-0.6 ns.
      - minor
      - Budget 5.9 ns a stage.
-     - sign-off's slack check at the slow corner: tile +0.177 ns (record
-       014), top -1.056 ns (record 017)
+     - sign-off's slack check at the slow corner: tile +0.076 ns, top
+       +0.194 ns (record 019)
    * - DR9
      - ``round(1024/b)`` gives 1024 at b = 0 and 1, which wraps to 0 and makes
        a black candidate match anything.
@@ -125,7 +125,7 @@ Findings of the plan review
        hand-off Liberty check (databases of records 010 and 013), every
        return-bus pin had at least 3.02 ns of setup slack at slow and
        0.74 ns of hold slack at fast. The flat check of ``make signoff``
-       fails on other paths (record 017).
+       passes (record 019: setup +0.180 ns at slow, hold +0.050 ns at fast).
    * - NT1
      - The 4.6 ns insertion delay was thought to break the 3.0 ns output
        delay.

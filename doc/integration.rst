@@ -1,8 +1,8 @@
 NLM filter integration notes
 ============================
 
-``nlm_top`` is a hard block of 4040.64 by 1270.08 um in IHP SG13G2. Four copies
-of the hardened tile ``nlm_tile`` (970.08 by 975.24 um) stand in a row along
+``nlm_top`` is a hard block of 4038.72 by 1270.08 um in IHP SG13G2. Four copies
+of the hardened tile ``nlm_tile`` (969.60 by 975.24 um) stand in a row along
 its north edge and seven ``RM_IHPSG13_1P_256x32_c2_bm_bist`` memories along its
 south edge, with the top's own logic in the strip between them. It has one
 supply pair (``VDD`` at 1.2 V and ``VSS``) and two asynchronous clocks. The
@@ -14,61 +14,31 @@ filter physical design*.
 Status
 ------
 
-The block is **not yet signed off**. The tile signs off on its own (record
-014, commit c5612e2, 28 checks passed). The top's whole sign-off run of
-record 017 (built by the flow of commit 17ada49) misses on setup, electrical
-limits and clock-pin slew. The sign-off pending list (``signoff/pending``)
-holds these three open, so the run ends OPEN. Its other 27 checks pass, among
-them gate-level simulation (24 of 24 runs), the comparisons with the RTL and
-between netlists, crossings, antennas, DRC (862 rules), LVS, IR drop, power,
-the bench, coverage and mutants. Each table below names the run record that
-its figures come from.
+Both levels sign off. The release run (record 019) built the tile and the
+top from a clean clone with the flow of commit b8c1066, and the sign-off
+command gave ``SIGNOFF PASS`` at both levels, also with its release bars.
+Our own checks passed on the same databases: flat timing in both modes at
+both corners, the clock tree across the hierarchy, hold buffers,
+utilization, channels and pin pairs, TopMetal2 spacing, scan shift and the
+four-state simulation. Each table below names the run record that its
+figures come from.
+
+Two items stay open, outside the command's verdict:
 
 ================  ===========================================================  =======
-class             open items                                                   record
+class             open item                                                    record
 ================  ===========================================================  =======
-timing            top setup -1.056 ns at slow in ``func`` on 28 endpoints,     016,
-                  from ``u_scheduler.phase`` to the normalizer's centre        017
-                  registers through a chain of ``sg13g2_buf_1`` with slews
-                  of 0.4 to 1.5 ns (flat timing gives the same figure)
-electrical        16 memory inputs over their slew limit (1.115 against        017
-                  0.595 ns on ``A_ADDR[2]`` of ``u_line1``'s memory 1) and
-                  10 pins over their capacitance limit (384.7 against
-                  300 fF on ``u_line1.read_data[3]``) at slow, fewer at
-                  typical and fast
-clock slew        327.8 ps against 150 ps at typical on the clock pins of 82   016,
-                  registers in the block tags' gated trees, whose leaf         017
-                  buffers drive registers spread over 1.7 mm
-timing views      the tile's Liberty views read up to 0.544 ns optimistic      017
+timing views      the tile's Liberty views read up to 0.417 ns optimistic      019
                   against flat timing at slow setup (see Timing views)
 verification      six surviving mutants, each argued unobservable at the       014,
                   ports or unreachable from the top                            017
 ================  ===========================================================  =======
 
-The items that record 013 left open are closed:
-
-=================================  ==============================================  =======
-item of record 013                 now                                             record
-=================================  ==============================================  =======
-tile output hold, -0.033 ns        +0.049 ns at fast, after the ECO stage          014
-antennas, one net in each level    none in either level                            014, 017
-tile utilization, 58.39%           57.97% against 58%                              014
-top's final netlist function       gate-level simulation, the RTL comparison and   015, 017
-                                   the four-state simulation pass
-39 unlisted clock crossings        all listed, none unlisted                       017
-clock skew across the hierarchy,   0.364 ns at slow against 0.6 ns, on the top's   016, 017
-1.068 ns                           own clock trunk
-tile's own sign-off run            passes                                          014
-=================================  ==============================================  =======
-
-Our own checks on the database of record 017 add no miss beyond the flat
-setup above and the Liberty comparison. Hold buffers take 0.95% of the tile's
-cell area and 1.26% of the top's. The top's own logic fills 44.97% of its free
-rows against a target of 52%, the three channels are 9.6 um wide with all 684
-pin pairs on one track, and TopMetal2 spacing passes. The four-state
-simulation passes on the RTL and the final netlist of both levels.
-The clock-path slew check does not apply, since the SDC sets no
-``-clock_path`` limit.
+Hold buffers take 0.96% of the tile's cell area and 2.19% of the top's. The
+top's own logic fills 45.74% of its free rows against a target of 52%, the
+three channels are 9.6 um wide with all 684 pin pairs on one track, and
+TopMetal2 spacing passes. The clock-path slew check does not apply, since
+the SDC sets no ``-clock_path`` limit.
 
 Outline and pins
 ----------------
@@ -80,7 +50,7 @@ checked. Signal pins are on two edges, with shapes of 0.2 by 0.8 um:
 =====  ======  =============================================  ====================
 edge   layer   pins                                           span (um)
 =====  ======  =============================================  ====================
-south  Metal2  both streams, 136 pins, 2.40 um apart          x 143.04 to 3770.40
+south  Metal2  both streams, 136 pins, 2.40 um apart          x 143.04 to 3769.44
 west   Metal3  scan, test, resets, clocks, APB, 93 pins,      y 17.64 to 210.84
                2.10 um apart
 =====  ======  =============================================  ====================
@@ -89,7 +59,7 @@ The north and east edges carry only the supply straps. The input stream lies
 west of the memory row and the output stream east of it, from west to east:
 
 =====  =================================  =================================
- #     input, x from 143.04 um            output, x from 3609.60 um
+ #     input, x from 143.04 um            output, x from 3608.64 um
 =====  =================================  =================================
 0-63   ``s_axis_tdata[0]`` to ``[63]``    ``m_axis_tdata[0]`` to ``[63]``
 64     ``s_axis_tvalid``                  ``m_axis_tvalid``
@@ -103,7 +73,7 @@ The west edge runs from the south up: ``scan_in[0]`` to ``[4]``,
 (y = 44.94 um), ``presetn``, ``pclk`` (y = 49.14 um), ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Positions are those of the
-routed top of record 017.
+routed top of record 019.
 
 Supply grid
 -----------
@@ -121,7 +91,7 @@ tile   Metal4     vertical    1.6 um   2.0 um   37.44 um  inside the tile
 =====  =========  ==========  =======  =======  ========  =========================
 
 The block's pins are its 17 ``VSS`` and 17 ``VDD`` TopMetal2 straps. Each one
-runs the whole width of the die, from x = 0 to 4040.64 um, with a pin shape
+runs the whole width of the die, from x = 0 to 4038.72 um, with a pin shape
 over its full length and one at each edge. In block coordinates:
 
 =======  =================================  ======
@@ -152,40 +122,40 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.826 / 2.441 / 1.675 ns         0.112 ns       record 017
-``pclk``   20 ns     40 ns     0.799 / 0.509 / 0.346 ns         0.022 ns       record 017
+``clk``    7.518 ns  40 ns     3.596 / 2.295 / 1.576 ns         0.100 ns       record 019
+``pclk``   20 ns     40 ns     0.802 / 0.511 / 0.347 ns         0.021 ns       record 019
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the database of record 017 measured ``clk`` from the
+our flat clock check on the database of record 019 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
 ======  =================  =================  =================  =========  ==========
 corner  top's registers    tiles' registers   memories           insertion  skew
 ======  =================  =================  =================  =========  ==========
-slow    3.888 to 4.133 ns  3.769 to 4.098 ns  1.608 to 1.943 ns  4.133 ns   0.364 ns
-fast    1.700 to 1.860 ns  1.678 to 1.821 ns  0.754 to 0.919 ns  1.860 ns   0.183 ns
+slow    3.414 to 3.866 ns  3.555 to 3.924 ns  2.696 to 3.092 ns  3.924 ns   0.509 ns
+fast    1.516 to 1.749 ns  1.573 to 1.732 ns  1.177 to 1.380 ns  1.749 ns   0.234 ns
 ======  =================  =================  =================  =========  ==========
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew. The memories are
-clocked early on purpose, on a branch of their own, so they count in the
-insertion delay but not in the skew. The top lays out its own ``clk`` trunk,
+clocked early on purpose, about 0.9 ns ahead at slow on a branch of their
+own, so they count in the insertion delay but not in the skew. The top lays out its own ``clk`` trunk,
 with matched branches to a tap below each tile's clock pin and trim buffers
 that bring the strip's regions level with the tiles' registers (*NLM filter
 physical design*, section Clocks).
 
-Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.607 /
-1.023 / 0.699 ns at slow / typ / fast, and their arrivals spread over
-0.252 ns at most (record 014, c5612e2). The tile's Liberty views of that run
-carry these clock tree paths on ``clk`` (rise / fall):
+Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.532 /
+0.976 / 0.666 ns at slow / typ / fast, and their arrivals spread over
+0.265 ns at most (record 019). The tile's Liberty views of that run carry
+these clock tree paths on ``clk`` (rise / fall):
 
 ======  ===================  ===================
 corner  min                  max
 ======  ===================  ===================
-slow    1.243 / 1.320 ns     1.499 / 1.526 ns
-fast    0.568 / 0.598 ns     0.684 / 0.693 ns
+slow    1.142 / 1.211 ns     1.407 / 1.423 ns
+fast    0.529 / 0.556 ns     0.639 / 0.643 ns
 ======  ===================  ===================
 
 Resets and start-up
@@ -253,7 +223,7 @@ chain  clock     route                                               flops
 4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                99
 =====  ========  ==================================================  ======
 
-Our scan shift check on the routed top of record 017 passed on all five chains.
+Our scan shift check on the routed top of record 019 passed on all five chains.
 
 Port budgets
 ------------
@@ -282,7 +252,7 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of records 014 and 017:
+routed and extracted databases of record 019:
 
 =========  ==================================================  =============
 level      view                                                corner, mode
@@ -313,75 +283,76 @@ capacitance for the slow and fast corners as shown. Every figure timed at
 those corners is therefore an estimate of the RC corner. The kit has no fast
 view of the memory at -40 C, so its -55 C view stands in.
 
-The same command checks the views (record 017). The tile's LEF pins match its
+The same command checks the views (record 019). The tile's LEF pins match its
 GDS (472 pins, 662 rectangles, signal pins on the tracks). The tile's Liberty
 views fail their comparison with flat timing of the top, which allows them to
-be at most 0.05 ns optimistic at any tile pin. At slow setup they read 0.002
-to 0.544 ns optimistic on all 1,680 pins, the most on ``ret_in_data`` and
-``ret_out_data``. ``write_timing_model`` carries no derates and no input-slew
-index, so the views leave out the 5% derates and the slow edges with which
-the top drives ``ret_in_data``. The worst flat slack at a tile pin is still +2.643 ns, so no path
-through a tile port misses. At fast hold the views lie within -0.121 to
-+0.040 ns of flat timing.
+be at most 0.05 ns optimistic at any tile pin. At slow setup they read -0.003
+to +0.417 ns against flat timing on the 1,680 pins, the most on
+``ret_in_data`` and the column bus. ``write_timing_model`` leaves out the
+SDC's 5% derates (a view written with and without them had the same setup
+values) and gives setup arcs no input-slew index, so the views miss the
+derates and the slow edges with which the top drives some tile inputs. The
+worst flat slack at a tile pin is still +3.041 ns, so no path through a tile
+port misses. At fast hold the views lie within -0.081 to +0.035 ns of flat
+timing.
 
 Flat timing, with the tile's netlist and SPEF under every instance, is
 therefore the reference across the hierarchy. A chip flow that times the
-block through the tile's Liberty views must allow for their 0.544 ns of
+block through the tile's Liberty views must allow for their 0.417 ns of
 optimism at slow on paths through the tiles' ports.
 
 Figures
 -------
 
-Timing on extracted parasitics, worst slack in ns:
+Timing on extracted parasitics, worst slack in ns, all from the release run
+of record 019 (flow of commit b8c1066):
 
-==================  ==================  ==================  =================
-figure              tile, record 014    top, record 017     flat, record 017
-                    (c5612e2)           (17ada49)           (17ada49)
-==================  ==================  ==================  =================
-setup, func, slow   +0.177              -1.056              -1.056
-hold, func, fast    +0.049              +0.049              +0.049
-setup, shift, slow  +0.177              +26.339             +26.342
-hold, shift, fast   +0.049              +0.049              +0.049
-==================  ==================  ==================  =================
+==================  ==========  ==========  ==========
+figure              tile        top         flat
+==================  ==========  ==========  ==========
+setup, func, slow   +0.076      +0.194      +0.180
+hold, func, fast    +0.047      +0.050      +0.050
+setup, shift, slow  +0.119      +26.330     +26.335
+hold, shift, fast   +0.048      +0.050      +0.050
+==================  ==========  ==========  ==========
 
 The top column times the tiles by their Liberty views, and the flat column by
-their netlists. Both find 28 failing endpoints with -9.489 ns in all, the
-worst at the normalizer's centre registers in the top's own logic.
+their netlists.
 
 Power at the workload (the bench's ``workload`` test, 587.8 us in ``func``) is
 an estimate, because it is taken at the typical corner only. The activity
 comes from a run without cell delays, so glitch power is left out. Each tile
 counts with the figure of the tile's own run.
 
-==========================================  =========  ====================
+==========================================  =========  ==========
 part                                        power      run
-==========================================  =========  ====================
-four tiles, 44.74 mW each                   178.95 mW  record 014 (c5612e2)
-seven memories                              5.51 mW    record 017 (17ada49)
-top's own cells (clock 13.03, registers     29.80 mW   record 017 (17ada49)
-12.55, logic 4.21 mW)
-block                                       214.26 mW  record 017 (17ada49)
-==========================================  =========  ====================
+==========================================  =========  ==========
+four tiles, 44.33 mW each                   177.33 mW  record 019
+seven memories                              5.51 mW    record 019
+top's own cells (clock 13.33, registers     30.17 mW   record 019
+12.37, logic 4.47 mW)
+block                                       213.01 mW  record 019
+==========================================  =========  ==========
 
 Static IR drop is an estimate too, at 1.2 V with that typical power and with
 ideal supplies at each level's pins. The top's analysis loads each tile with
-its 44.74 mW, and the tile's analysis starts at the tile's pins, so we take
+its 44.33 mW, and the tile's analysis starts at the tile's pins, so we take
 the sum of the two as the drop from the block's pins to a tile cell. The limit
 is 1.5%.
 
-=========================  ================  ================  ====================
+=========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
-=========================  ================  ================  ====================
-tile, its Metal5 pins      0.052% (0.63 mV)  0.064% (0.77 mV)  record 014 (c5612e2)
-top, its TopMetal2 straps  0.146% (1.75 mV)  0.133% (1.59 mV)  record 017 (17ada49)
-sum                        0.198% (2.38 mV)  0.197% (2.36 mV)
-=========================  ================  ================  ====================
+=========================  ================  ================  ==========
+tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 019
+top, its TopMetal2 straps  0.123% (1.48 mV)  0.120% (1.44 mV)  record 019
+sum                        0.183% (2.20 mV)  0.174% (2.08 mV)
+=========================  ================  ================  ==========
 
-Not signed off
---------------
+Not checked
+-----------
 
-Besides the open items of the Status section, these are not checked or not
-yet measured:
+Both levels sign off. Besides the open items of the Status section, these
+are not checked or not yet measured:
 
 * the drop along the block's TopMetal2 straps from the chip's feed points
 * dynamic IR drop, electromigration limits, and power at the slow and fast
@@ -393,4 +364,6 @@ yet measured:
 * antennas at the tiles' inputs from the top, since the tile's LEF has no
   gate areas (an antenna diode stands beside each such input)
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 017)
+  record 019)
+* the stricter antenna deck that the sign-off command's notes describe for
+  a top's GDS

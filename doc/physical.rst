@@ -35,11 +35,11 @@ routed tile was 58.4% full (record 010); the factor is now 1.435, which
 keeps the outline within its area limit of 950,000 um2.
 
 =============================================  ==================
-synthesized cells (without ABC buffers)        22,808 (372,585 um2)
-needed core area, 372,585 x 1.435 / 0.58       921,827 um2
-core, square, on whole sites and rows          960.48 x 960.12 um
+synthesized cell area (without ABC buffers)    372,489 um2
+needed core area, 372,489 x 1.435 / 0.58       921,590 um2
+core, square, on whole sites and rows          960.00 x 960.12 um
 core margin, west and east / south and north   4.80 um / 7.56 um
-die                                            970.08 x 975.24 um
+die                                            969.60 x 975.24 um
 =============================================  ==================
 
 The core side is rounded up to whole sites (0.48 um) in x and whole rows
@@ -47,7 +47,9 @@ The core side is rounded up to whole sites (0.48 um) in x and whole rows
 track lines up with the die origin. After placement, with scan flops, port
 buffers and repair, the tile was 62% full at the factor of 1.2 (477,000 um2 of
 cells) and 68% after routing; at 1.42 it was 58.4% and at 1.435 it is
-57.97% after routing (run records 010 and 014).
+57.89% after routing (run records 010 and 019). Those figures are of the
+release run; record 014's tile, from a synthesis 96 um2 larger, was one site
+wider.
 
 Pins
 ~~~~
@@ -161,11 +163,11 @@ west margin, four tiles with three channels, and the east margin.
 
 =======================  ==========  =========================================
 west margin              72.00 um    routing to ``u_tile0``'s west pins
-four tiles               3880.32 um  970.08 um each
+four tiles               3878.40 um  969.60 um each
 three channels           28.80 um    9.60 um each
 east margin              40.32 um    loop-back register
-core width               4021.44 um
-die width                4040.64 um  core margin 9.60 um each side
+core width               4019.52 um
+die width                4038.72 um  core margin 9.60 um each side
 =======================  ==========  =========================================
 
 The west margin carries the column bus (132 wires) up from the feeder and the
@@ -198,9 +200,9 @@ top's logic (without ABC buffers)              245,372 um2
 needed free area, 245,372 x 1.75 / 0.52        825,772 um2
 free rows beside memories and tiles            230,024 um2
 logic strip                                    40 rows (151.20 um)
-free area in rows                              838,057 um2
+free area in rows                              837,527 um2
 core height                                    1254.96 um
-die                                            4040.64 x 1270.08 um
+die                                            4038.72 x 1270.08 um
 =============================================  ==================
 
 The die is thus a little over 3:1. Rows are cut under every macro and its
@@ -442,7 +444,9 @@ this took 196 trim buffers (143 after the tree, 21 on global-route
 parasitics, 32 on extraction, where the east end of the strip came out up
 to 0.47 ns early), and across the hierarchy the registers' clocks lay
 within 0.364 ns at the slow corner (insertion 4.133 ns) and 0.183 ns at the
-fast one. Report: ``<n>_<stage>.clock_taps.txt`` under the level's
+fast one. With the gated groups and the memory lead of the release run
+(record 019) they lie within 0.509 ns at slow (insertion 3.924 ns) and
+0.234 ns at fast. Report: ``<n>_<stage>.clock_taps.txt`` under the level's
 ``reports/``.
 
 Antenna diodes at the tiles' edges
@@ -635,13 +639,16 @@ and its register clocks spread over 1.07 ns once extracted (record 013):
 the estimates that the tree stage balances on do not hold for the strip's
 long clock branches.
 
-With the ECO stage the tile signs off (record 014: setup +0.177 ns, hold
-+0.049 ns, no antenna net, 57.97% full). The top on the new trunk signs off
-but for setup (-1.056 ns on 28 endpoints), memory-input slew and strip
-capacitance, and the clock-pin slew of the block tags' gated trees (record
-017). The ECO repairs the top's setup to +0.05 ns on its extraction, but the
-block's new route takes the worst long nets elsewhere than the route the
-repair was judged on; two stronger repairs did not change that (record 016).
+With the ECO stage the tile signed off (record 014). The top of record 017
+still missed setup by 1.056 ns, memory-input slew and capacitance, and the
+clock-pin slew of the block tags' gated trees. Record 018 traced each to a
+cause in the flow: no room for repair in the strip, an ECO that timed new
+nets as bare pins and then routed the block globally again, the tree
+builder's leaves on long, flat boxes, and a memory clock 2.1 ns early. With
+the fixes above, the release run of record 019 signs off both levels from a
+clean build: the tile with +0.076 ns of setup and +0.047 ns of hold, 57.89%
+full, and the top with +0.194 ns and +0.050 ns, skew 0.509 ns and insertion
+3.924 ns across the hierarchy at slow.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail

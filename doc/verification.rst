@@ -241,9 +241,8 @@ on the RTL of each level. The tile has no bench of its own there. It is
 tested where it stands, inside the top, and its figures count its own RTL
 only. The figures are in the results table below.
 
-The figures come from the whole sign-off runs of record 014 (tile) and
-record 017 (top), both on the RTL after the changes F1 and F2 (*NLM filter
-design review*).
+The figures come from the release run of record 019 at both levels, on the
+RTL after the changes F1 and F2 (*NLM filter design review*).
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
@@ -405,9 +404,9 @@ Where the checks run
 Results
 -------
 
-Each figure names its run record. The tile's figures are from its whole
-sign-off run in record 014 and the top's from its own in record 017, both on
-the current RTL.
+Each figure names its run record. All come from the release run of record
+019, which built both levels from a clean clone and ran the sign-off command
+and our own checks on them, on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -419,87 +418,77 @@ the current RTL.
      - nlm_top
    * - bench, twelve runs on the RTL
      - CI, sign-off
-     - pass (record 014)
-     - pass, 16 of 16 items, 29.56 Mpixel/s (record 017)
+     - pass
+     - pass, 29.56 Mpixel/s
    * - coverage, lines / branches
      - CI, sign-off
-     - 100% / 97.9% (record 014)
-     - 99.76% / 99.15% (record 017)
+     - 100% / 97.9%
+     - 99.76% / 99.15%
    * - mutants, all / control
      - CI, sign-off
-     - 93.3% / 95% (record 014)
-     - 100% / 85%, 30 of 30 and 17 of 20 (record 017)
+     - 93.3% / 95%
+     - 100% / 85%
    * - gate-level simulation
      - sign-off
-     - both netlists pass (record 014)
-     - both netlists pass, 24 of 24 runs (record 017)
+     - both netlists pass, 24 of 24 runs
+     - both netlists pass, 24 of 24 runs
    * - equivalence, final against synthesized
      - sign-off
-     - pass (record 014)
-     - pass (record 017)
+     - pass
+     - pass
    * - RTL comparison
      - sign-off
-     - pass (record 014)
-     - pass, 7 of 7 items (record 017)
+     - pass
+     - pass, 7 of 7 items
    * - crossings
      - sign-off
-     - pass (record 014)
-     - pass, every crossing listed (record 017)
+     - pass
+     - pass, every crossing listed
    * - four-state, RTL
      - CI, sign-off
-     - pass (record 017)
-     - pass, 1451 samples, 8 beats out, 224 tile beats (record 017)
+     - pass, 87 samples, 14 beats out
+     - pass, 1451 samples, 8 beats out, 224 tile beats
    * - four-state, synthesized netlist
      - CI
      - pass (*Netlist checks*)
-     - no run record
+     - pass (CI)
    * - four-state, final netlist
      - sign-off
-     - pass (record 017)
-     - pass, 1451 samples, 8 beats out, 224 tile beats (record 017)
+     - pass, 87 samples, 14 beats out
+     - pass, 1451 samples, 8 beats out, 224 tile beats
    * - scan shift
      - CI (tile), sign-off (top)
      - pass, four chains of 1,029 to 1,030 flops (placed tile)
      - pass, chains of 4,849, 4,850, 4,849 and 4,854 flops and 99 on
-       ``pclk`` (record 017)
+       ``pclk``
    * - flat timing
      - sign-off
      - in the flat top
-     - setup -1.056 ns at slow in ``func`` (28 endpoints), hold +0.049 ns at
-       fast (record 017)
+     - pass in ``func`` and ``shift``, setup +0.180 ns at slow, hold
+       +0.050 ns at fast
    * - clock tree across the hierarchy
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, skew 0.364 ns and insertion 4.133 ns
-       at slow, skew 0.183 ns and insertion 1.860 ns at fast (record 017)
+     - pass in ``func`` and ``shift``, skew 0.509 ns and insertion 3.924 ns
+       at slow, skew 0.234 ns and insertion 1.749 ns at fast
    * - hand-off LEF pins
      - handoff
-     - pass, 472 pins and 662 rectangles on the tile's tracks (record 017)
+     - pass, 472 pins and 662 rectangles on the tile's tracks
      - no view of the top
    * - hand-off Liberty against flat
      - handoff
-     - fail, slow setup optimistic by up to 0.544 ns (the worst flat slack
-       at a tile pin is +2.643 ns), fast hold within -0.121 to +0.040 ns
-       (record 017)
+     - fail, slow setup optimistic by up to 0.417 ns (the worst flat slack
+       at a tile pin is +3.041 ns), fast hold within -0.081 to +0.035 ns
      - no view of the top
 
 "Sign-off" in the second column means ``make signoff``, and "handoff" means
 ``make handoff``.
 
-The tile's whole sign-off run passes all 28 checks, with setup slack
-+0.177 ns at slow, hold slack +0.049 ns at fast, no antenna net and a
-utilization of 57.97% at the growth factor of 1.435 (record 014). The top's
-run passes gate-level simulation, the RTL comparison, equivalence, crossings,
-antenna, DRC and LVS, and fails three checks (record 017):
-
-- setup at slow, -1.056 ns on 28 endpoints
-- electrical, with 16 memory inputs over their slew limit and 10 pins over
-  their capacitance limit
-- clock-pin slew at typical, 327.8 ps on 82 registers of the block tags'
-  gated trees
-
-A clean ``make signoff`` and a release run (``signoff run --release``) have
-not been done yet.
+Both levels pass every check of the sign-off command, first in the run that
+recorded the figures and then with the release bars (record 019). The tile
+reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top +0.194 ns
+and +0.050 ns, with no antenna net, DRC marker or electrical miss at either
+level. The hand-off Liberty comparison is the one of our checks that fails.
 
 Not verified
 ------------

@@ -1,30 +1,30 @@
 name,figure,value
 nlm_tile,bench_cycles,12092
 nlm_tile,bench_mpixels_per_s,29.56
-nlm_tile,cell_area_um2,534593
-nlm_tile,core_area_um2,922176
-nlm_tile,die_area_um2,946061
+nlm_tile,cell_area_um2,533620
+nlm_tile,core_area_um2,921715
+nlm_tile,die_area_um2,945593
 nlm_tile,excepted_endpoints,0
 nlm_tile,exceptions,4
-nlm_tile,hold_slack_ns,0.049364
+nlm_tile,hold_slack_ns,0.047499
 nlm_tile,period_ns,7.518
-nlm_tile,power_mw,44.7381
-nlm_tile,setup_slack_ns,0.177117
-nlm_tile,synth_cells,24184
+nlm_tile,power_mw,44.3322
+nlm_tile,setup_slack_ns,0.075969
+nlm_tile,synth_cells,24219
 nlm_tile,timed_endpoints,17036
-nlm_tile,wire_length_um,1.22123e+06
+nlm_tile,wire_length_um,1.20729e+06
 nlm_top,bench_cycles,12092
 nlm_top,bench_mpixels_per_s,29.56
-nlm_top,cell_area_um2,376878
-nlm_top,core_area_um2,5.04675e+06
-nlm_top,die_area_um2,5.13194e+06
+nlm_top,cell_area_um2,383125
+nlm_top,core_area_um2,5.04434e+06
+nlm_top,die_area_um2,5.1295e+06
 nlm_top,excepted_endpoints,1168
 nlm_top,exceptions,14
-nlm_top,hold_slack_ns,0.049038
+nlm_top,hold_slack_ns,0.050241
 nlm_top,max_delays_ns,67.518
 nlm_top,period_ns,7.518
-nlm_top,power_mw,214.262
-nlm_top,setup_slack_ns,-1.05607
+nlm_top,power_mw,213.008
+nlm_top,setup_slack_ns,0.193778
 nlm_top,synth_cells,15208
 nlm_top,timed_endpoints,15702
-nlm_top,wire_length_um,1.57972e+06
+nlm_top,wire_length_um,1.49933e+06
