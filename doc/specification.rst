@@ -247,7 +247,9 @@ four pins are clocked together. A tap drives its tile's pin and the two
 regions of the strip on either side of it. Each region has a root for its
 registers and roots for its clock gates (eight gates at most on each), and
 the tree builder adds only the trees below those roots and below each clock
-gate. ``pclk`` has a tree of its own.
+gate. A gate whose registers spread over more than 300 um of the strip
+gets one tree for each 300 um group of them. ``pclk`` has a tree of its
+own.
 
 A tile clocks its registers its own insertion delay after its ``clk`` pin.
 The top's flow reads that delay from the tile's slow Liberty view
@@ -256,8 +258,10 @@ tile's, so trim buffers go ahead of the early regions' roots until their
 registers are clocked with the tiles'. The trim is set after the tree, again
 on global-route parasitics and a last time on the routed block's extraction
 in the ECO stage. The memories hang on an early branch from the trunk's root
-and are clocked ahead of the top's registers, which gives their read path,
-the one that binds, more of the cycle. The targets for skew and insertion
+and are clocked 0.9 ns ahead of the top's registers at the slow corner.
+Their read-data registers stand at their output pins, so the read path needs
+little of that lead, and the address and data inputs keep the rest of the
+cycle. The targets for skew and insertion
 delay and the derivation of the trunk are in *NLM filter physical design*,
 section Clocks.
 
