@@ -26,7 +26,7 @@ Sign-off
 With the release bars (``build/release/``)::
 
   SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-  TOP_RELEASE
+  SIGNOFF PASS nlm_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 =============================  ==================  ==================
 figure                         tile                top

@@ -57,6 +57,8 @@ tile   signoff (PASS, 019)     +0.076     0          +0.047    --        0      
 top    10_global_route, rel.   +0.116     0          +0.050    0         --     --     --          2026-12-25  b8c1066
 top    12_eco, release         +0.126     0          +0.050    0         0      --     --          2026-12-25  b8c1066
 top    signoff (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
+tile   release (PASS, 019)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  b8c1066
+top    release (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
 =====  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
 
 The first tile's 10_global_route row of 2026-12-24 is before repair; its
