@@ -107,6 +107,7 @@ signoff-checks:
 	scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb || status=1; \
 	scripts/hier/channels.tcl --nlm_top build/nlm_top/13_final.odb || status=1; \
 	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds build/nlm_top/13_final.gds || status=1; \
+	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds build/nlm_top/13_final.gds --odb build/nlm_top/13_final.odb || status=1; \
 	scripts/scan_shift/run.sh nlm_top || status=1; \
 	scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/13_final.v || status=1; \
 	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v || status=1; \

@@ -46,7 +46,10 @@ for stage in $stages; do
       ;;
     *)
       inputs="$previous flow/common.tcl flow/$level/settings.tcl $(script_of $stage) constraints/$level.*.sdc"
-      case $stage in 5_scan|7_global_place) inputs="$inputs flow/scan_chains.tcl" ;; esac
+      case $stage in
+        5_scan|7_global_place) inputs="$inputs flow/scan_chains.tcl" ;;
+        14_views) inputs="$inputs flow/tile_view.tcl" ;;
+      esac
       [ "$level" = nlm_top ] && inputs="$inputs build/nlm_tile/nlm_tile.lef build/nlm_tile/nlm_tile_slow.lib build/nlm_tile/nlm_tile_fast.lib"
       ;;
   esac

@@ -2,6 +2,7 @@
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view gets the slow corner's clock-to-output.
 source flow/common.tcl
+source flow/tile_view.tcl
 set ::clock_tree_built 1
 
 # The views come from the routed tile. CI, which stops at placement, writes
@@ -45,7 +46,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   } else {
     estimate_parasitics -placement
   }
-  write_timing_model -library_name nlm_tile_$corner -cell_name nlm_tile $build/nlm_tile_$corner.lib
+  write_tile_view $corner $build/nlm_tile_$corner.lib
   exit
 }
 

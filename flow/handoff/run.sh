@@ -38,8 +38,11 @@ run() {
 # Tile
 run tile_abstract flow/handoff/abstract.tcl LEVEL=nlm_tile
 run tile_parasitics flow/handoff/parasitics.tcl LEVEL=nlm_tile
-run tile_liberty_slow flow/handoff/liberty.tcl LEVEL=nlm_tile HANDOFF_CORNER=slow
-run tile_liberty_fast flow/handoff/liberty.tcl LEVEL=nlm_tile HANDOFF_CORNER=fast
+for corner in slow fast; do
+  for mode in func shift; do
+    run tile_liberty_${corner}_$mode flow/handoff/liberty.tcl LEVEL=nlm_tile HANDOFF_CORNER=$corner HANDOFF_MODE=$mode
+  done
+done
 run tile_sdc_func flow/handoff/sdc.tcl LEVEL=nlm_tile HANDOFF_MODE=func
 run tile_sdc_shift flow/handoff/sdc.tcl LEVEL=nlm_tile HANDOFF_MODE=shift
 cp "build/nlm_tile/$stage.gds" "$out/nlm_tile/nlm_tile.gds"
@@ -56,7 +59,9 @@ cp "build/nlm_top/$stage.v" "$out/nlm_top/nlm_top.v"
 {
   echo "Hand-off views from build/nlm_tile/$stage and build/nlm_top/$stage (routed, extracted with"
   echo "OpenRCX, capacitance scaled by 1.12 at slow and 0.88 at fast). None rests on placement estimates."
-  echo "The tile's Liberty views are of the func mode, with scan_en and test_mode held at 0."
+  echo "The tile's Liberty views nlm_tile_CORNER.lib are of the func mode, with scan_en and test_mode"
+  echo "held at 0, and nlm_tile_CORNER_shift.lib of the shift mode. Their setup and hold arcs"
+  echo "carry the 5% derates, and every data input is bounded to the slew of the slow view."
   echo
   for file in "$out"/nlm_tile/* "$out"/nlm_top/*; do
     printf '%-32s %10d  %s\n' "${file#$out/}" "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-16)"

@@ -463,8 +463,20 @@ proc before_eco_repair {} {
 # the memory's pin row then came out up to 0.09 ns over (record 018). A pin
 # whose slew is over three quarters of the limit gets a buffer of its own,
 # which the insertion places at the pin.
+# Repair of test_mode's net
+# repair_design leaves a net under case analysis alone, and test_mode runs
+# 4 mm from its port to the tiles' pins, where global routing gave it up to
+# 3.8 ns of slew against the views' bound of 0.25 ns. The case is lifted
+# while repair runs.
+proc repair_test_mode {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc after_eco_repair {} {
-  global sram_master
+  global sram_master eco_slew_margin eco_cap_margin
+  repair_test_mode -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set memories [get_cells -hierarchical -filter "ref_name == $sram_master"]
   set buffered 0
   foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
@@ -607,6 +619,48 @@ proc before_global_route {} {
     }
   }
   puts "antenna diodes at tile edges: $diodes"
+
+  # Diodes beside the memories' inputs
+  # The router's antenna check leaves out the memory's own metal behind each
+  # input (ANTENNAPARTIALMETALAREA, up to 14.5 um2 on a 0.2 um2 gate, a ratio
+  # of 72 of the 200 allowed), so a net that climbs to Metal4 near the memory
+  # and runs its Metal3 there first can break the rule in the GDS. A diode
+  # beside every input that a distant cell drives joins the pin on Metal2.
+  global sram_master
+  set memory_diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set memory_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set near 0
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getBBox]
+        set distance [expr {abs(([$driver xMin] + [$driver xMax]) / 2 - $x) + abs(([$driver yMin] + [$driver yMax]) / 2 - $y)}]
+        if {$distance < [dbu 20.0]} {
+          set near 1
+        }
+      }
+      if {$near} continue
+      if {$y >= [$memory_box yMax] - 10} {
+        set y [expr {[$memory_box yMax] + [dbu 2.0]}]
+      } else {
+        set y [expr {[$memory_box yMin] - [dbu 6.0]}]
+      }
+      set diode [odb::dbInst_create $block $master memory_antenna_$memory_diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr memory_diodes
+    }
+  }
+  puts "antenna diodes at memory inputs: $memory_diodes"
+  repair_test_mode
   detailed_placement -max_displacement {1000 1000}
 
   # Wire capacitance of the estimates

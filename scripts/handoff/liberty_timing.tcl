@@ -10,6 +10,7 @@ set options [hier::start liberty_timing [info script] {
   handoff build/handoff
   constraints build/handoff/nlm_top
   corners {slow fast}
+  modes {func shift}
   limit 0.05
   report build/handoff/liberty_timing.txt
   view both
@@ -25,15 +26,16 @@ set checks {max setup min hold}
 
 # Top session with the tiles as Liberty cells
 # As in the flat session, the SDC comes before the parasitics.
-proc load_liberty {handoff constraints corner} {
+proc load_liberty {handoff constraints corner mode} {
   set corner_name [dict get $hier::corners $corner name]
   set sram_corner [dict get $hier::corners $corner sram]
+  set view nlm_tile_$corner[expr {$mode eq "func" ? "" : "_$mode"}]
   set libraries [list $hier::platform/lib/sg13g2_stdcell_$corner_name.lib \
     $hier::sram_views/lib/${hier::sram_master}_$sram_corner.lib \
-    $handoff/nlm_tile/nlm_tile_$corner.lib]
+    $handoff/nlm_tile/$view.lib]
   set netlist $handoff/nlm_top/nlm_top.v
   set spef $handoff/nlm_top/nlm_top_$corner.spef
-  set sdc $constraints/nlm_top.func.sdc
+  set sdc $constraints/nlm_top.$mode.sdc
   hier::require [concat $libraries $netlist $spef $sdc]
 
   foreach library $libraries {
@@ -115,6 +117,7 @@ proc read_table {path} {
 
 set handoff [dict get $options handoff]
 set corners [dict get $options corners]
+set modes [dict get $options modes]
 set limit [dict get $options limit]
 set view [dict get $options view]
 set folder $hier::folder
@@ -123,15 +126,19 @@ file mkdir $folder
 # One session: the slack at every tile pin but the clock, into a table
 if {$view ne "both"} {
   set corner $corners
+  set mode $modes
+  if {$mode ni {func shift}} {
+    hier::cannot "unknown mode '$mode' (func or shift)"
+  }
   if {![dict exists $sides $corner]} {
     hier::cannot "unknown corner '$corner' (slow or fast)"
   }
   set side [dict get $sides $corner]
   hier::guard {
     if {$view eq "flat"} {
-      set tiles [hier::load_flat $folder/flat_inputs [dict get $options constraints] $corner func]
+      set tiles [hier::load_flat $folder/flat_inputs [dict get $options constraints] $corner $mode]
     } elseif {$view eq "liberty"} {
-      load_liberty $handoff [dict get $options constraints] $corner
+      load_liberty $handoff [dict get $options constraints] $corner $mode
       set tiles [lsort [lmap cell [get_cells * -filter "ref_name == nlm_tile"] {get_full_name $cell}]]
     } else {
       hier::cannot "unknown view '$view' (flat or liberty)"
@@ -144,7 +151,7 @@ if {$view ne "both"} {
       hier::cannot "[llength $unannotated] drivers lack parasitics, such as [hier::names [lrange $unannotated 0 2]]"
     }
 
-    set table $folder/${corner}_$view.tsv
+    set table $folder/${corner}_${mode}_$view.tsv
     set channel [open $table w]
     foreach tile $tiles {
       foreach pin [get_pins $tile/*] {
@@ -159,9 +166,9 @@ if {$view ne "both"} {
       }
     }
     close $channel
-    hier::figure [format "%d tiles, worst %s %s slack %.3f ns" [llength $tiles] $corner [dict get $checks $side] [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    hier::figure [format "%d tiles, worst %s %s %s slack %.3f ns" [llength $tiles] $mode $corner [dict get $checks $side] [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   }
-  hier::finish {} "$corner $view, pin slacks in $table"
+  hier::finish {} "$mode $corner $view, pin slacks in $table"
 }
 
 # Both views at each corner, each in a session of its own, then compared
@@ -171,6 +178,7 @@ set groups {}
 hier::guard {
   flat_inputs $handoff $folder $corners
 }
+foreach mode $modes {
 foreach corner $corners {
   if {![dict exists $sides $corner]} {
     hier::cannot "unknown corner '$corner' (slow or fast)"
@@ -178,36 +186,36 @@ foreach corner $corners {
   set check [dict get $checks [dict get $sides $corner]]
   foreach session {flat liberty} {
     set arguments [list --handoff $handoff --constraints [dict get $options constraints] \
-      --corners $corner --view $session]
-    set log $folder/${corner}_$session.log
+      --corners $corner --modes $mode --view $session]
+    set log $folder/${corner}_${mode}_$session.log
     set status [hier::run_child $arguments $log]
     if {$status != 0} {
       regsub {^\S+: CANNOT RUN: } [hier::last_line $log] {} reason
-      hier::cannot "$corner $session: $reason (log in $log)"
+      hier::cannot "$mode $corner $session: $reason (log in $log)"
     }
   }
-  set flat [read_table $folder/${corner}_flat.tsv]
-  set liberty [read_table $folder/${corner}_liberty.tsv]
+  set flat [read_table $folder/${corner}_${mode}_flat.tsv]
+  set liberty [read_table $folder/${corner}_${mode}_liberty.tsv]
 
   # Differences by bus over the four tiles: pins, smallest, largest and the
   # pin of the largest, then the pins over the limit
   set timed 0
   foreach pin [lsort -dictionary [dict keys $flat]] {
     if {![dict exists $liberty $pin]} {
-      lappend misses "$corner: $pin is in the flat design but not on the Liberty cell"
+      lappend misses "$mode $corner: $pin is in the flat design but not on the Liberty cell"
       continue
     }
     set flat_slack [lindex [dict get $flat $pin] 1]
     set liberty_slack [lindex [dict get $liberty $pin] 1]
     if {$flat_slack eq "INF" && $liberty_slack eq "INF"} continue
     if {$flat_slack eq "INF" || $liberty_slack eq "INF"} {
-      lappend misses "$corner: $pin is timed in one view only (flat $flat_slack, Liberty $liberty_slack)"
+      lappend misses "$mode $corner: $pin is timed in one view only (flat $flat_slack, Liberty $liberty_slack)"
       continue
     }
     incr timed
     set difference [expr {$liberty_slack - $flat_slack}]
     regsub {\[[0-9]+\]$} [lindex [split $pin /] 1] {} bus
-    set key [list $corner $bus]
+    set key [list $mode $corner $bus]
     if {![dict exists $groups $key]} {
       dict set groups $key [list 0 $difference $difference $pin 0]
     }
@@ -220,37 +228,39 @@ foreach corner $corners {
       [expr {$over + ($difference > $limit)}]]
   }
   if {!$timed} {
-    hier::cannot "$corner: no tile pin is timed in either view"
+    hier::cannot "$mode $corner: no tile pin is timed in either view"
   }
 
   set smallest Inf
   set largest -Inf
-  foreach key [lsort -index 1 [dict keys $groups]] {
-    lassign $key group_corner bus
-    if {$group_corner ne $corner} continue
+  foreach key [lsort -index 2 [dict keys $groups]] {
+    lassign $key group_mode group_corner bus
+    if {$group_mode ne $mode || $group_corner ne $corner} continue
     lassign [dict get $groups $key] count low high pin over
     set smallest [expr {min($smallest, $low)}]
     set largest [expr {max($largest, $high)}]
     if {$over} {
-      lappend misses [format "%s %s: %d of %d %s pins, Liberty optimistic by up to %.3f ns (%s)" \
-        $corner $check $over $count $bus $high $pin]
+      lappend misses [format "%s %s %s: %d of %d %s pins, Liberty optimistic by up to %.3f ns (%s)" \
+        $mode $corner $check $over $count $bus $high $pin]
     }
   }
   set worst_flat [tcl::mathfunc::min {*}[lmap {pin value} $flat {expr {[lindex $value 1] eq "INF" ? [continue] : [lindex $value 1]}}]]
   set worst_liberty [tcl::mathfunc::min {*}[lmap {pin value} $liberty {expr {[lindex $value 1] eq "INF" ? [continue] : [lindex $value 1]}}]]
-  set line [format "%s %s: %d pins, Liberty less flat from %+.3f to %+.3f ns, worst pin slack Liberty %.3f, flat %.3f ns" \
-    $corner $check $timed $smallest $largest $worst_liberty $worst_flat]
+  set line [format "%s %s %s: %d pins, Liberty less flat from %+.3f to %+.3f ns, worst pin slack Liberty %.3f, flat %.3f ns" \
+    $mode $corner $check $timed $smallest $largest $worst_liberty $worst_flat]
   lappend summary $line
   hier::figure $line
+}
 }
 
 # Report
 set channel [open [dict get $options report] w]
-puts $channel "Tile timing views against the routed tile, nlm_top in func mode"
+puts $channel "Tile timing views against the routed tile, nlm_top in [join $modes { and }] mode"
 puts $channel ""
-puts $channel "Each corner is timed twice: with the four tiles as the Liberty cell of the"
-puts $channel "corner and the top's SPEF, and flat, with the tile's netlist and SPEF under"
-puts $channel "every instance. The slack at a tile pin is that of the worst path through it"
+puts $channel "Each corner and mode is timed twice: with the four tiles as the Liberty cell"
+puts $channel "of the corner and mode and the top's SPEF, and flat, with the tile's netlist"
+puts $channel "and SPEF under every instance. The slack at a tile pin is that of the worst"
+puts $channel "path through it"
 puts $channel "(setup at slow, hold at fast), and the clock pin is left out. The difference"
 puts $channel "is Liberty less flat, so a positive one means the view is optimistic. A view"
 puts $channel [format "optimistic by more than %.3f ns at any pin, or a pin timed in one view only," $limit]
@@ -260,18 +270,20 @@ foreach line $summary {
   puts $channel $line
 }
 puts $channel ""
-puts $channel [format "%-6s %-6s %-16s %5s %8s %8s %6s   %s" corner check bus pins "from" "to" over "largest at"]
-foreach corner $corners {
-  foreach key [lsort -index 1 [dict keys $groups]] {
-    lassign $key group_corner bus
-    if {$group_corner ne $corner} continue
-    lassign [dict get $groups $key] count low high pin over
-    puts $channel [format "%-6s %-6s %-16s %5d %+8.3f %+8.3f %6d   %s" $corner \
-      [dict get $checks [dict get $sides $corner]] $bus $count $low $high $over $pin]
+puts $channel [format "%-6s %-6s %-6s %-16s %5s %8s %8s %6s   %s" mode corner check bus pins "from" "to" over "largest at"]
+foreach mode $modes {
+  foreach corner $corners {
+    foreach key [lsort -index 2 [dict keys $groups]] {
+      lassign $key group_mode group_corner bus
+      if {$group_mode ne $mode || $group_corner ne $corner} continue
+      lassign [dict get $groups $key] count low high pin over
+      puts $channel [format "%-6s %-6s %-6s %-16s %5d %+8.3f %+8.3f %6d   %s" $mode $corner \
+        [dict get $checks [dict get $sides $corner]] $bus $count $low $high $over $pin]
+    }
   }
 }
 puts $channel ""
-puts $channel "Inputs: $handoff, SDC [dict get $options constraints]/nlm_top.func.sdc."
+puts $channel "Inputs: $handoff, SDC [dict get $options constraints]/nlm_top.MODE.sdc."
 puts $channel "The tile's views come from its routed database and extracted parasitics, so"
 puts $channel "they are not estimates. The memory is timed with its slow view at slow and its"
 puts $channel "fast_1p32V_m55C view at fast, since the kit has none at -40 C."
@@ -282,4 +294,4 @@ foreach miss $misses {
 }
 close $channel
 
-hier::finish $misses "Liberty against flat slack at the tile pins at [join $corners {, }], report in [dict get $options report]"
+hier::finish $misses "Liberty against flat slack at the tile pins in [join $modes {, }] at [join $corners {, }], report in [dict get $options report]"

@@ -78,12 +78,12 @@ for file in "$handoff"/nlm_tile/* "$handoff"/nlm_top/*; do
   esac
 done
 ln -sf "$(realpath "$handoff/nlm_tile/nlm_tile_slow.lib")" "$views/nlm_tile/nlm_tile_fast.lib"
-expect slow_as_fast 1 'miss: fast hold: .* Liberty optimistic by' \
+expect slow_as_fast 1 'miss: func fast hold: .* Liberty optimistic by' \
   env HIER_FOLDER=$work/liberty_slow_as_fast scripts/handoff/liberty_timing.tcl --handoff "$views" \
-  --constraints "$views/nlm_top" --corners fast --report "$work/slow_as_fast.txt"
+  --constraints "$views/nlm_top" --corners fast --modes func --report "$work/slow_as_fast.txt"
 expect no_spef 2 'CANNOT RUN: .*missing .*nlm_top_fast.spef' \
   env HIER_FOLDER=$work/liberty_no_spef scripts/handoff/liberty_timing.tcl --handoff "$work/no_spef" \
-  --constraints "$work/no_spef/nlm_top" --corners fast --report "$work/no_spef.txt"
+  --constraints "$work/no_spef/nlm_top" --corners fast --modes func --report "$work/no_spef.txt"
 
 if [ "$failed" -ne 0 ]; then
   echo "handoff self-test: FAIL: $failed of $cases cases"

@@ -4,9 +4,9 @@ cd "$(dirname "$0")/../.."
 python=${PYTHON_EXE:-python3}
 passed=0
 failed=0
-for check in flat_timing clock_tree clock_slew hold_buffers utilization channels tm2_spacing; do
-  if [ "$check" = tm2_spacing ]; then
-    command=("$python" scripts/hier/tm2_spacing.py --self-test)
+for check in flat_timing clock_tree clock_slew hold_buffers utilization channels tm2_spacing antenna_strict; do
+  if [ "$check" = tm2_spacing ] || [ "$check" = antenna_strict ]; then
+    command=("$python" scripts/hier/$check.py --self-test)
   else
     command=(sh scripts/hier/$check.tcl --self-test)
   fi
