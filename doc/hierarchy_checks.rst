@@ -7,8 +7,9 @@ of the die, and ``nlm_top`` holds its own logic and the seven memories. Sign-off
 times each level on its own and sees the tile at the top only through its
 Liberty view, so whatever depends on both levels at once is judged by the
 short checks in ``scripts/hier``. They cover flat timing, the clock tree across
-the hierarchy, hold-buffer area, utilization, the channels between the tiles
-and TopMetal2 spacing.
+the hierarchy, hold-buffer area, utilization, the channels between the tiles,
+TopMetal2 spacing and antenna ratios across the edges of the tiles and
+memories.
 
 Every check runs from the project's root, prints its figures and one summary
 line, and exits 0 on a pass, 1 on a miss and 2 when it cannot run. A missing
@@ -29,6 +30,9 @@ check               reads                            limit
 ``channels``        the top's final database         at most 12 um, every pin pair on one track
 ``tm2_spacing``     the top's final GDS              5 um beside TopMetal2 wider than 5 um
                                                      over a parallel run of more than 50 um
+``antenna_strict``  the top's final GDS and          the kit's antenna ratios, with a diode
+                    database                         counted only where it joins the net at
+                                                     or below the layer judged
 ==================  ===============================  ==========================================
 
 Running the checks
@@ -47,11 +51,13 @@ lines of the file, so they are called like any program. Options are given as
     scripts/hier/utilization.tcl  [same as hold_buffers]
     scripts/hier/channels.tcl     [--nlm_top build/nlm_top/13_final.odb]
     $PYTHON_EXE scripts/hier/tm2_spacing.py [--gds build/nlm_top/13_final.gds]
+    $PYTHON_EXE scripts/hier/antenna_strict.py [--gds build/nlm_top/13_final.gds]
+                    [--odb build/nlm_top/13_final.odb] [--threads 8]
 
 ``--self-test`` on any of them builds small inputs under ``build/hier/fixtures``
 (with ``scripts/hier/fixtures.py`` for all but the GDS), runs the check on a
 good input and on bad ones, and passes only when each bad input fails for the
-reason it was made for. ``scripts/hier/self_test.sh`` runs all seven. Reports
+reason it was made for. ``scripts/hier/self_test.sh`` runs all eight. Reports
 and session logs go to ``build/hier/CHECK``.
 
 Flat timing
@@ -202,3 +208,41 @@ Left out: TopMetal2 fill (134/22), which has rules of its own.
 Seen to fail on the fixtures: a 4 um wide line 4 um beside a 10 um line over
 100 um, and a 2 um line 3 um beside one over 51 um. Lines exactly 5 um wide and
 a run of exactly 50 um passed, as they should.
+
+Antenna ratios across block edges
+---------------------------------
+
+Sign-off's antenna check runs the kit's deck, which counts a net as protected
+once any diffusion is on it, even one that only a higher metal joins. The
+router's own check reads the tile's abstract, which has no antenna values, and
+leaves out the memory's metal behind each input pin. Nets that cross the edge
+of a tile or a memory can therefore break the rule in the GDS while both
+pass. ``antenna_strict`` runs a copy of the kit's antenna deck in which a
+diode counts only where it joins the net at or below the layer being judged.
+The copy is made at run time in ``build/hier/antenna_strict/`` from the
+installed deck, by four substitutions that must each apply exactly once:
+
+* the net-wide diode flag is set to 0,
+* each layer's ratio evaluation also collects the diffusion on the net,
+* that ratio reads 0 where more than 0.16 um2 of diffusion is joined,
+* the rule folder points at the installed deck's own.
+
+KLayout then runs the copy over the top's GDS, with the tiles and memories
+merged (about 11 minutes and 2.7 GB, on one core in practice). Every marker
+is a miss. The markers of one net (gates in one instance with the same
+ratios) are reported together, with their rules, the worst cumulative ratio
+against the kit's limit read from ``sg13g2_tech_default.json``, the gates'
+location and the instance that holds them, found in the top's database.
+
+With a diode counted per layer, the deck's rules for protected nets (Ant.e
+and Ant.f, with their far higher limits) no longer apply, so this check adds
+to sign-off's antenna check and does not replace it. A gate in a cell that is
+placed many times is reported once by KLayout's hierarchical mode and is
+counted back to every placement. KLayout's errors are found in its log by
+the word "error".
+
+Seen to fail on the fixtures: a gate on a large Metal2 plate without a diode,
+the same with the diode joined only through Metal3 (which the kit's own deck
+passes), a gate inside a placed cell, a deck whose substitution no longer
+applies, a missing GDS, and reports that are corrupt, hold an unknown rule or
+a value that does not parse. The same gate with the diode on Metal1 passed.

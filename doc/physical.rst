@@ -460,6 +460,24 @@ port drives, and beside each top-level gate that a tile output drives. Nets
 from tile to tile cross a 9.6 um channel only and get none. The trial put
 359 diodes.
 
+The memories need the same help for another reason. Their LEF gives each
+input its gate area and the metal behind the pin (``ANTENNAPARTIALMETALAREA``,
+up to 14.5 um2 of Metal2 on a 0.2 um2 gate, a ratio of 72 of the 200
+allowed), but the router's check leaves that metal out. On record 019's top
+two address nets ran along the memory's pin row on Metal3 (ratios of 135 and
+173) before climbing to Metal4 towards their drivers, and their cumulative
+ratios in the GDS read 228.7 and 244.7 (*Hierarchy checks*, section Antenna
+ratios across block edges). Before global routing a diode
+therefore goes just outside the memory's pin edge beside every input whose
+driver is more than 20 um away, so that the router joins it to the pin on
+Metal2 (526 diodes in the trial of record 020).
+
+The flow holds ``test_mode`` at 0 by case analysis, and repair leaves a net
+under case analysis alone. ``test_mode`` runs 4 mm from its west port to the
+tiles' pins, where global routing gave it 3.8 ns of slew against the tile
+views' bound of 0.25 ns. Before global routing and in the ECO the top lifts
+the case while ``repair_design`` runs (5 buffers in the trial).
+
 Scan
 ----
 
@@ -602,6 +620,23 @@ obstructions widened to the whole tile on every layer it uses. Each corner's
 Liberty view is written in an OpenROAD session of its own with extracted
 parasitics, since with several corners loaded the fast view would get the
 slow corner's clock-to-output and hide hold misses at the top.
+
+``write_timing_model`` gives the setup and hold arcs as single values, timed
+at the session's input slew and without the SDC's 5% derates, and the top's
+derates reach only the view's delay arcs. The views are therefore written
+in ``flow/tile_view.tcl`` as follows:
+
+* every data input is timed at 0.25 ns of slew in the slow and typical views
+  and at zero slew in the fast view, and the clock pin at the slew that the
+  top's tile clock buffers deliver (0.066, 0.045 and 0.028 ns),
+* every data input carries ``max_transition : 0.25`` in every view, so that
+  the top's repair and sign-off's electrical check hold the top to the slew
+  at which the slow view was timed,
+* each setup and hold arc is replaced by the value of the derated tile,
+  from the input's slack with an input delay of zero, no uncertainty and the
+  outputs left out (setup is the period less the slack, hold the slack
+  negated). Without derates these values equal ``write_timing_model``'s to
+  0.01 ps.
 
 =========================  =================================================
 make target                what it runs

@@ -467,7 +467,7 @@ proc before_eco_repair {} {
 # repair_design leaves a net under case analysis alone, and test_mode runs
 # 4 mm from its port to the tiles' pins, where global routing gave it up to
 # 3.8 ns of slew against the views' bound of 0.25 ns. The case is lifted
-# while repair runs.
+# while repair runs, on whatever parasitics the caller has set.
 proc repair_test_mode {args} {
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$args
@@ -660,6 +660,7 @@ proc before_global_route {} {
     }
   }
   puts "antenna diodes at memory inputs: $memory_diodes"
+  estimate_parasitics -placement
   repair_test_mode
   detailed_placement -max_displacement {1000 1000}
 
