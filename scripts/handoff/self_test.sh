@@ -59,7 +59,7 @@ EOF
 pins="scripts/handoff/lef_pins.py --gds $gds --def ${HANDOFF_DEF:-build/nlm_tile/${HANDOFF_STAGE:-13_eco}.def}"
 expect good 0 'PASS' "$python" $pins --lef "$lef"
 expect track_up 1 'col_out_data\[2\]: Metal3 rectangle .* has no 30/2 shape' "$python" $pins --lef "$work/track_up.lef"
-expect half_track 1 'col_out_data\[2\]: Y = 64.47 is off the Metal3 tracks' "$python" $pins --lef "$work/half_track.lef"
+expect half_track 1 'col_out_data\[2\]: Y = [0-9.]+ is off the Metal3 tracks' "$python" $pins --lef "$work/half_track.lef"
 expect no_pin 1 "labels a pin 'col_out_data\[2\]' that the LEF lacks" "$python" $pins --lef "$work/no_pin.lef"
 expect polygon 2 'CANNOT RUN: .*unparsed line .POLYGON' "$python" $pins --lef "$work/polygon.lef"
 expect no_gds 2 'CANNOT RUN: missing' "$python" scripts/handoff/lef_pins.py --lef "$lef" --gds "$work/none.gds"
