@@ -92,7 +92,7 @@ Findings of the plan review
      - minor
      - Budget 5.9 ns a stage.
      - sign-off's slack check at the slow corner: tile +0.076 ns, top
-       +0.194 ns (record 019)
+       +0.009 ns (record 020)
    * - DR9
      - ``round(1024/b)`` gives 1024 at b = 0 and 1, which wraps to 0 and makes
        a black candidate match anything.
@@ -125,7 +125,7 @@ Findings of the plan review
        hand-off Liberty check (databases of records 010 and 013), every
        return-bus pin had at least 3.02 ns of setup slack at slow and
        0.74 ns of hold slack at fast. The flat check of ``make signoff``
-       passes (record 019: setup +0.180 ns at slow, hold +0.050 ns at fast).
+       passes (record 020: setup +0.009 ns at slow, hold +0.052 ns at fast).
    * - NT1
      - The 4.6 ns insertion delay was thought to break the 3.0 ns output
        delay.

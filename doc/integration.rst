@@ -14,28 +14,22 @@ filter physical design*.
 Status
 ------
 
-Both levels sign off. The release run (record 019) built the tile and the
-top from a clean clone with the flow of commit b8c1066, and the sign-off
-command gave ``SIGNOFF PASS`` at both levels, also with its release bars.
-Our own checks passed on the same databases: flat timing in both modes at
-both corners, the clock tree across the hierarchy, hold buffers,
-utilization, channels and pin pairs, TopMetal2 spacing, scan shift and the
-four-state simulation. Each table below names the run record that its
-figures come from.
+Both levels sign off. The release run of release 1.1 (record 020) built the
+tile and the top from a clean clone with one ``make signoff`` on the flow of
+commit 2fa9d6a, and the sign-off command gave ``SIGNOFF PASS`` at both
+levels, also with its release bars. Our own checks passed on the same
+databases: flat timing in both modes at both corners, the clock tree across
+the hierarchy, hold buffers, utilization, channels and pin pairs, TopMetal2
+spacing, antennas across the tiles' and memories' edges, scan shift and the
+four-state simulation. The hand-off views of commit 8b077a9 pass their
+checks. Each table below names the run record that its figures come from.
 
-Two items stay open, outside the command's verdict:
+One item stays open, outside the command's verdict: six surviving mutants,
+each argued unobservable at the ports or unreachable from the top (records
+014 and 017).
 
-================  ===========================================================  =======
-class             open item                                                    record
-================  ===========================================================  =======
-timing views      the tile's Liberty views read up to 0.417 ns optimistic      019
-                  against flat timing at slow setup (see Timing views)
-verification      six surviving mutants, each argued unobservable at the       014,
-                  ports or unreachable from the top                            017
-================  ===========================================================  =======
-
-Hold buffers take 0.96% of the tile's cell area and 2.19% of the top's. The
-top's own logic fills 45.74% of its free rows against a target of 52%, the
+Hold buffers take 0.96% of the tile's cell area and 2.27% of the top's. The
+top's own logic fills 46.59% of its free rows against a target of 52%, the
 three channels are 9.6 um wide with all 684 pin pairs on one track, and
 TopMetal2 spacing passes. The clock-path slew check does not apply, since
 the SDC sets no ``-clock_path`` limit.
@@ -73,7 +67,7 @@ The west edge runs from the south up: ``scan_in[0]`` to ``[4]``,
 (y = 44.94 um), ``presetn``, ``pclk`` (y = 49.14 um), ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Positions are those of the
-routed top of record 019.
+routed top of record 020.
 
 Supply grid
 -----------
@@ -122,21 +116,21 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.596 / 2.295 / 1.576 ns         0.100 ns       record 019
-``pclk``   20 ns     40 ns     0.802 / 0.511 / 0.347 ns         0.021 ns       record 019
+``clk``    7.518 ns  40 ns     3.515 / 2.239 / 1.534 ns         0.102 ns       record 020
+``pclk``   20 ns     40 ns     0.803 / 0.511 / 0.347 ns         0.022 ns       record 020
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the database of record 019 measured ``clk`` from the
+our flat clock check on the database of record 020 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
 ======  =================  =================  =================  =========  ==========
 corner  top's registers    tiles' registers   memories           insertion  skew
 ======  =================  =================  =================  =========  ==========
-slow    3.414 to 3.866 ns  3.555 to 3.924 ns  2.696 to 3.092 ns  3.924 ns   0.509 ns
-fast    1.516 to 1.749 ns  1.573 to 1.732 ns  1.177 to 1.380 ns  1.749 ns   0.234 ns
+slow    3.241 to 3.798 ns  3.461 to 3.787 ns  2.625 to 3.021 ns  3.798 ns   0.557 ns
+fast    1.401 to 1.679 ns  1.538 to 1.676 ns  1.153 to 1.353 ns  1.679 ns   0.278 ns
 ======  =================  =================  =================  =========  ==========
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew. The memories are
@@ -148,14 +142,15 @@ physical design*, section Clocks).
 
 Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.532 /
 0.976 / 0.666 ns at slow / typ / fast, and their arrivals spread over
-0.265 ns at most (record 019). The tile's Liberty views of that run carry
-these clock tree paths on ``clk`` (rise / fall):
+0.265 ns at most (records 019 and 020, the same tile). The tile's Liberty
+views of record 020, timed with the slew of the top's tile clock buffers at
+``clk``, carry these clock tree paths on ``clk`` (rise / fall):
 
 ======  ===================  ===================
 corner  min                  max
 ======  ===================  ===================
-slow    1.142 / 1.211 ns     1.407 / 1.423 ns
-fast    0.529 / 0.556 ns     0.639 / 0.643 ns
+slow    1.179 / 1.246 ns     1.444 / 1.457 ns
+fast    0.540 / 0.567 ns     0.650 / 0.654 ns
 ======  ===================  ===================
 
 Resets and start-up
@@ -223,7 +218,7 @@ chain  clock     route                                               flops
 4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                99
 =====  ========  ==================================================  ======
 
-Our scan shift check on the routed top of record 019 passed on all five chains.
+Our scan shift check on the routed top of record 020 passed on all five chains.
 
 Port budgets
 ------------
@@ -252,14 +247,16 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of record 019:
+routed and extracted databases of record 020:
 
 =========  ==================================================  =============
 level      view                                                corner, mode
 =========  ==================================================  =============
 nlm_tile   abstract LEF, obstructed over the whole tile        --
-nlm_tile   Liberty, with the clock insertion delay of ``clk``  slow, fast in
-                                                               ``func``
+nlm_tile   Liberty ``nlm_tile_CORNER.lib``, with the clock     slow, fast in
+           insertion delay of ``clk``                          ``func``
+nlm_tile   Liberty ``nlm_tile_CORNER_shift.lib``               slow, fast in
+                                                               ``shift``
 nlm_tile   GDS and netlist                                     --
 nlm_tile   SPEF                                                slow, fast
 nlm_tile   SDC                                                 func, shift
@@ -283,37 +280,63 @@ capacitance for the slow and fast corners as shown. Every figure timed at
 those corners is therefore an estimate of the RC corner. The kit has no fast
 view of the memory at -40 C, so its -55 C view stands in.
 
-The same command checks the views (record 019). The tile's LEF pins match its
-GDS (472 pins, 662 rectangles, signal pins on the tracks). The tile's Liberty
-views fail their comparison with flat timing of the top, which allows them to
-be at most 0.05 ns optimistic at any tile pin. At slow setup they read -0.003
-to +0.417 ns against flat timing on the 1,680 pins, the most on
-``ret_in_data`` and the column bus. ``write_timing_model`` leaves out the
-SDC's 5% derates (a view written with and without them had the same setup
-values) and gives setup arcs no input-slew index, so the views miss the
-derates and the slow edges with which the top drives some tile inputs. The
-worst flat slack at a tile pin is still +3.041 ns, so no path through a tile
-port misses. At fast hold the views lie within -0.081 to +0.035 ns of flat
-timing.
+The tile's Liberty views are meant to be used as they are, with the same
+derates and uncertainty that the top's SDC applies. Three properties matter
+to a chip flow:
 
-Flat timing, with the tile's netlist and SPEF under every instance, is
-therefore the reference across the hierarchy. A chip flow that times the
-block through the tile's Liberty views must allow for their 0.417 ns of
-optimism at slow on paths through the tiles' ports.
+* Every data input carries ``max_transition : 0.25`` (ns) in every view.
+  The slow view is timed at that input slew, so its arcs hold only while the
+  driver in the chip meets the bound. The top meets it at every tile pin, and
+  sign-off's electrical check holds it there.
+* The setup and hold arcs already hold the 5% derates inside the tile (data
+  late and clock early for setup, the other way for hold), so no derate may
+  be put on check arcs (``-cell_check``). Delay arcs take the chip's own
+  ``-cell_delay`` derate, as the top's SDC gives it.
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` give the
+  tile's insertion delay to a clock tree builder. A timer does not add them:
+  the check and clock-to-output arcs start at the ``clk`` pin and hold the
+  insertion.
+
+In the shift view the recovery arc of ``rst_n`` is timed with an ideal clock,
+because the top passes ``rst_n`` from its port to the tiles through the
+reset bypass and times it with ``set_max_delay -ignore_clock_latency``. Used
+any other way that arc is pessimistic by the tile's insertion delay.
+
+The same command checks the views (record 020). The tile's LEF pins match its
+GDS (472 pins, 662 rectangles, signal pins on the tracks). The top, timed with
+the tile's Liberty views of each corner and mode, is compared with flat timing
+on the tile's netlist and SPEF under every instance, at all 1,680 tile pins
+(setup at slow, hold at fast). The limit is 0.05 ns of optimism at any pin.
+The views are pessimistic at nearly every pin, by up to 0.308 ns at slow
+setup (on the return bus, which the top drives at about 0.1 ns, well inside
+the 0.25 ns at which the view is timed), and optimistic by 0.015 ns at most:
+
+======  ======  =====  ========================  ===========================
+mode    corner  check  Liberty less flat (ns)    worst pin slack, Liberty /
+                                                 flat (ns)
+======  ======  =====  ========================  ===========================
+func    slow    setup  -0.308 to -0.001          2.542 / 2.808
+func    fast    hold   -0.049 to +0.015          0.120 / 0.137
+shift   slow    setup  -0.308 to -0.001          27.947 / 27.985
+shift   fast    hold   -0.049 to +0.015          0.120 / 0.137
+======  ======  =====  ========================  ===========================
+
+In shift mode ``rst_n`` is left out of hold at both views, since the top's
+SDC gives the port no hold check.
 
 Figures
 -------
 
 Timing on extracted parasitics, worst slack in ns, all from the release run
-of record 019 (flow of commit b8c1066):
+of record 020 (flow of commit 2fa9d6a):
 
 ==================  ==========  ==========  ==========
 figure              tile        top         flat
 ==================  ==========  ==========  ==========
-setup, func, slow   +0.076      +0.194      +0.180
-hold, func, fast    +0.047      +0.050      +0.050
-setup, shift, slow  +0.119      +26.330     +26.335
-hold, shift, fast   +0.048      +0.050      +0.050
+setup, func, slow   +0.076      +0.009      +0.009
+hold, func, fast    +0.047      +0.052      +0.052
+setup, shift, slow  +0.119      +26.559     +26.569
+hold, shift, fast   +0.048      +0.052      +0.052
 ==================  ==========  ==========  ==========
 
 The top column times the tiles by their Liberty views, and the flat column by
@@ -327,11 +350,11 @@ counts with the figure of the tile's own run.
 ==========================================  =========  ==========
 part                                        power      run
 ==========================================  =========  ==========
-four tiles, 44.33 mW each                   177.33 mW  record 019
-seven memories                              5.51 mW    record 019
-top's own cells (clock 13.33, registers     30.17 mW   record 019
-12.37, logic 4.47 mW)
-block                                       213.01 mW  record 019
+four tiles, 44.33 mW each                   177.33 mW  record 020
+seven memories                              5.51 mW    record 020
+top's own cells (clock 13.32, registers     30.32 mW   record 020
+12.31, logic 4.68 mW)
+block                                       213.16 mW  record 020
 ==========================================  =========  ==========
 
 Static IR drop is an estimate too, at 1.2 V with that typical power and with
@@ -343,9 +366,9 @@ is 1.5%.
 =========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
 =========================  ================  ================  ==========
-tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 019
-top, its TopMetal2 straps  0.123% (1.48 mV)  0.120% (1.44 mV)  record 019
-sum                        0.183% (2.20 mV)  0.174% (2.08 mV)
+tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 020
+top, its TopMetal2 straps  0.135% (1.61 mV)  0.133% (1.60 mV)  record 020
+sum                        0.195% (2.33 mV)  0.187% (2.24 mV)
 =========================  ================  ================  ==========
 
 Not checked
@@ -361,9 +384,6 @@ are not checked or not yet measured:
 * the typical corner, pulse width, slew and capacitance limits in the flat
   timing across the hierarchy
 * metal density, which neither level's DRC run checks
-* antennas at the tiles' inputs from the top, since the tile's LEF has no
-  gate areas (an antenna diode stands beside each such input)
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 019)
-* the stricter antenna deck that the sign-off command's notes describe for
-  a top's GDS
+  record 020)
+* antennas of nets that the chip adds to the block's pins

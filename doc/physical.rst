@@ -445,8 +445,9 @@ parasitics, 32 on extraction, where the east end of the strip came out up
 to 0.47 ns early), and across the hierarchy the registers' clocks lay
 within 0.364 ns at the slow corner (insertion 4.133 ns) and 0.183 ns at the
 fast one. With the gated groups and the memory lead of the release run
-(record 019) they lie within 0.509 ns at slow (insertion 3.924 ns) and
-0.234 ns at fast. Report: ``<n>_<stage>.clock_taps.txt`` under the level's
+(record 019) they lay within 0.509 ns at slow (insertion 3.924 ns) and
+0.234 ns at fast, and in release 1.1 (record 020) within 0.557 ns at slow
+(insertion 3.798 ns) and 0.278 ns at fast. Report: ``<n>_<stage>.clock_taps.txt`` under the level's
 ``reports/``.
 
 Antenna diodes at the tiles' edges
@@ -457,8 +458,8 @@ at the top cannot see the gates behind a tile input, nor whether a tile
 output reaches its top-level wire through a diffusion. Before global routing
 an ``sg13g2_antennanp`` goes beside each tile input that a top-level cell or
 port drives, and beside each top-level gate that a tile output drives. Nets
-from tile to tile cross a 9.6 um channel only and get none. The trial put
-359 diodes.
+from tile to tile cross a 9.6 um channel only and get none. The release run
+of record 020 put 383 diodes.
 
 The memories need the same help for another reason. Their LEF gives each
 input its gate area and the metal behind the pin (``ANTENNAPARTIALMETALAREA``,
@@ -470,13 +471,14 @@ ratios in the GDS read 228.7 and 244.7 (*Hierarchy checks*, section Antenna
 ratios across block edges). Before global routing a diode
 therefore goes just outside the memory's pin edge beside every input whose
 driver is more than 20 um away, so that the router joins it to the pin on
-Metal2 (526 diodes in the trial of record 020).
+Metal2 (526 diodes in the release run of record 020).
 
 The flow holds ``test_mode`` at 0 by case analysis, and repair leaves a net
 under case analysis alone. ``test_mode`` runs 4 mm from its west port to the
 tiles' pins, where global routing gave it 3.8 ns of slew against the tile
 views' bound of 0.25 ns. Before global routing and in the ECO the top lifts
-the case while ``repair_design`` runs (5 buffers in the trial).
+the case while ``repair_design`` runs, on placement estimates before global
+routing (five buffers on the tree's database of a trial).
 
 Scan
 ----
@@ -683,7 +685,10 @@ builder's leaves on long, flat boxes, and a memory clock 2.1 ns early. With
 the fixes above, the release run of record 019 signs off both levels from a
 clean build: the tile with +0.076 ns of setup and +0.047 ns of hold, 57.89%
 full, and the top with +0.194 ns and +0.050 ns, skew 0.509 ns and insertion
-3.924 ns across the hierarchy at slow.
+3.924 ns across the hierarchy at slow. In release 1.1 (record 020) the top
+also buffers every net that drove a tile input above the views' 0.25 ns and
+carries the memory-input diodes, and signs off with +0.009 ns of setup and
++0.052 ns of hold, skew 0.557 ns and insertion 3.798 ns.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail

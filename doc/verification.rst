@@ -241,7 +241,7 @@ on the RTL of each level. The tile has no bench of its own there. It is
 tested where it stands, inside the top, and its figures count its own RTL
 only. The figures are in the results table below.
 
-The figures come from the release run of record 019 at both levels, on the
+The figures come from the release run of record 020 at both levels, on the
 RTL after the changes F1 and F2 (*NLM filter design review*).
 
 Mutants that survive
@@ -364,11 +364,10 @@ padding of record 013.
 and checks them. The first check holds the tile's LEF pins against its GDS
 and its routing tracks. The second times the top twice at each corner, once
 with the tiles as their Liberty cell and once flat, and compares the slack at
-every tile pin. The Liberty views come out optimistic at slow setup on every
-bus, most on the return bus, because ``write_timing_model`` carries no derates
-and no input-slew index. Hold at the fast corner is within the check's limit.
-So the top's own sign-off slack at the tile pins is optimistic too, and flat
-timing stays the reference across the hierarchy.
+every tile pin, in ``func`` and ``shift``. Since release 1.1 the views carry
+the tile's derates in their check arcs and are timed at the slew bound that
+the top must meet at every tile input, so they read pessimistic at nearly
+every pin and at most 0.015 ns optimistic, against a limit of 0.05 ns.
 
 Where the checks run
 --------------------
@@ -405,7 +404,7 @@ Results
 -------
 
 Each figure names its run record. All come from the release run of record
-019, which built both levels from a clean clone and ran the sign-off command
+020, which built both levels from a clean clone and ran the sign-off command
 and our own checks on them, on the current RTL.
 
 .. list-table::
@@ -464,31 +463,35 @@ and our own checks on them, on the current RTL.
    * - flat timing
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, setup +0.180 ns at slow, hold
-       +0.050 ns at fast
+     - pass in ``func`` and ``shift``, setup +0.009 ns at slow, hold
+       +0.052 ns at fast
    * - clock tree across the hierarchy
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, skew 0.509 ns and insertion 3.924 ns
-       at slow, skew 0.234 ns and insertion 1.749 ns at fast
+     - pass in ``func`` and ``shift``, skew 0.557 ns and insertion 3.798 ns
+       at slow, skew 0.278 ns and insertion 1.679 ns at fast
+   * - antennas across tile and memory edges (strict deck)
+     - sign-off
+     - in the top's GDS
+     - pass, no marker
    * - hand-off LEF pins
      - handoff
      - pass, 472 pins and 662 rectangles on the tile's tracks
      - no view of the top
    * - hand-off Liberty against flat
      - handoff
-     - fail, slow setup optimistic by up to 0.417 ns (the worst flat slack
-       at a tile pin is +3.041 ns), fast hold within -0.081 to +0.035 ns
+     - pass in ``func`` and ``shift``, Liberty less flat -0.308 to -0.001 ns
+       at slow setup and -0.049 to +0.015 ns at fast hold
      - no view of the top
 
 "Sign-off" in the second column means ``make signoff``, and "handoff" means
 ``make handoff``.
 
 Both levels pass every check of the sign-off command, first in the run that
-recorded the figures and then with the release bars (record 019). The tile
-reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top +0.194 ns
-and +0.050 ns, with no antenna net, DRC marker or electrical miss at either
-level. The hand-off Liberty comparison is the one of our checks that fails.
+recorded the figures and then with the release bars (record 020). The tile
+reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top +0.009 ns
+and +0.052 ns, with no antenna net, DRC marker or electrical miss at either
+level. Every one of our checks passes.
 
 Not verified
 ------------
@@ -505,8 +508,9 @@ Not verified
   model.
 - Scan capture. Only shift is simulated and timed. A capture cycle has no SDC
   and no simulation, and no test patterns are written.
-- The tile's Liberty views, which are optimistic at slow setup (see Results).
-  A chip flow that times the block with them inherits that optimism.
+- The tile's Liberty views hold only while the chip drives every tile input
+  within 0.25 ns, the slew at which the slow view is timed. The block's top
+  does, and sign-off holds it there; nothing else is checked.
 - Delays in simulation. Every gate-level simulation runs without cell delays
   (the four-state check gives each flop 0.1 ns only), so glitches and races
   are left to static timing.

@@ -15,16 +15,16 @@ nlm_tile,timed_endpoints,17036
 nlm_tile,wire_length_um,1.20729e+06
 nlm_top,bench_cycles,12092
 nlm_top,bench_mpixels_per_s,29.56
-nlm_top,cell_area_um2,383125
+nlm_top,cell_area_um2,390205
 nlm_top,core_area_um2,5.04434e+06
 nlm_top,die_area_um2,5.1295e+06
 nlm_top,excepted_endpoints,1168
 nlm_top,exceptions,14
-nlm_top,hold_slack_ns,0.050241
+nlm_top,hold_slack_ns,0.052396
 nlm_top,max_delays_ns,67.518
 nlm_top,period_ns,7.518
-nlm_top,power_mw,213.008
-nlm_top,setup_slack_ns,0.193778
+nlm_top,power_mw,213.158
+nlm_top,setup_slack_ns,0.008835
 nlm_top,synth_cells,15208
 nlm_top,timed_endpoints,15702
-nlm_top,wire_length_um,1.49933e+06
+nlm_top,wire_length_um,1.52126e+06
