@@ -229,3 +229,66 @@ commit.
      - sign-off's gate-level simulation of the top, 24 of 24 runs passing
        on the synthesized and final netlists (record 017). Every run of the
        final netlist failed on this assertion in record 013.
+
+Findings of the release 1.2 review
+----------------------------------
+
+Release 1.2 adds ``FORMAT_ERROR`` to ``STATUS`` as a functional ECO on
+release 1.1's routed top. The change was reviewed on its own, against the
+released interface, specification, RTL of ``stream_in``, ``apb_regs`` and
+``cfg_sync``, the SDC and the ECO stage. The reviewer also worked through the
+frame check (stalls, ``W = 8``, back-to-back widths, a set loaded in the
+cycle of a frame's first beat), ``rst_n`` alone in each phase of the
+handshake, ``presetn`` alone at its minimum length, a clear meeting a new
+report and a four-state start, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR13
+     - The released top has +0.009 ns of setup, from
+       ``u_stream_in.rows_in[4]`` to ``A_ADDR[4]`` of
+       ``u_line1.g_memory[0]``. New flops beside ``u_stream_in`` load that
+       region's clock leaves, which delays the launch and not the memory's
+       clock, and about 10 ps turns the path negative (reasoned). The
+       flow's own ECO stage reroutes every signal net, which cost about
+       0.1 ns on release 1.1, and targets of no moved cell and no cell but
+       the patch's left no legal repair.
+     - serious
+     - The ECO routes only the nets whose pins changed, keeps the new flops
+       off clock leaves whose registers are within 0.1 ns of the setup
+       limit, and may run one round of repair, counted apart from the patch.
+       Setup and hold on the ECO's own extraction are among its targets, and
+       the clock tree is not frozen.
+     - sign-off of the ECO top, and the table of the twenty worst setup and
+       hold paths before and after in both modes (``eco/path_table.sh``)
+   * - DR14
+     - With the handshake idle, ``presetn`` forces the acknowledge high at
+       once, but the ``clk`` side still reads it low for two cycles. A break
+       accepted then raises the report, which is acknowledged and dropped
+       while the ``pclk`` side is in reset, so the flag stays 0. The same
+       break two cycles later is kept pending and reported, and no stated
+       window allowed the loss.
+     - serious
+     - The interface states the window, from the latency bound before
+       ``presetn`` falls until the third ``clk`` edge after it, and the
+       testbench accepts either outcome inside it.
+     - the testbench's sweep of a break over every cycle around
+       ``presetn`` at its minimum length
+   * - DR15
+     - The crossing bound was taken from the launching clock. The released
+       SDC bounds each crossing by the capturing synchronizer's clock, and
+       with the launching clock the path from the acknowledge into the
+       ``clk`` synchronizer could take 20 ns, so the windows stated in
+       ``clk`` cycles would not hold in the layout.
+     - minor
+     - One period of the capturing clock, clock latency ignored, on both new
+       crossings.
+     - sign-off's constrained, exceptions and slack checks of the ECO top,
+       and the gate-level runs of the window cases on its final netlist

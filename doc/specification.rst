@@ -117,7 +117,15 @@ frames the input holds ``s_axis_tready`` low until an entry is free.
 
 Inside a frame the input is counted by its descriptor. A frame is exactly
 ``H * W / 8`` beats, and ``s_axis_tlast`` and ``s_axis_tuser`` on those beats
-are not used. Between frames, beats without ``tuser`` are accepted and dropped.
+do not change the count or the pixels. Between frames, beats without ``tuser``
+are accepted and dropped. From release 1.2 every beat of a frame is also
+checked against the descriptor's row length: ``tlast`` must be 1 on exactly
+the last beat of each row, and ``tuser`` on the first beat of the frame
+alone. A beat that breaks this sets ``FORMAT_ERROR`` in ``STATUS``, so that
+software can see a frame that comes out sheared. Release 1.1 makes no such
+check. The rules, the handshake that carries the event to the ``pclk``
+domain and its timing are in *NLM filter interface*, section Format error
+report.
 The output marks the first beat of each frame with ``m_axis_tuser`` and the
 last beat of each row with ``m_axis_tlast``.
 
