@@ -40,6 +40,19 @@ top-final: tile-views
 
 flow: top-final
 
+# Release 1.2: the format error flag as an ECO on release 1.1's routed top.
+# eco/run.sh patches a copy of the sources, synthesizes it and applies the
+# ECO to build/nlm_top/13_final.odb, which stays release 1.1's.
+.PHONY: eco-source eco clean-eco
+eco-source:
+	eco/run.sh source
+
+eco: top-final
+	eco/run.sh final
+
+clean-eco:
+	rm -rf build/nlm_top_eco
+
 # Layout pictures of the routed levels for the run records
 pictures:
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/13_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
@@ -80,16 +93,17 @@ ci:
 # top's flow, which needs only the tile's views, and the top's beside the
 # tile's when that takes longer: up to 15 jobs. The runs write their figures
 # to runs/signoff.csv, which the release run then compares with.
-.PHONY: signoff signoff-run signoff-tile signoff-top signoff-checks release
+.PHONY: signoff signoff-run signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco release
 SIGNOFF_ARGS ?= --record
 
-signoff: clean-tile clean-top
+signoff: clean-tile clean-top clean-eco
 	$(MAKE) signoff-run
 
 signoff-run:
 	status=0; \
-	$(MAKE) -k -j2 signoff-tile signoff-top || status=1; \
+	$(MAKE) -k -j3 signoff-tile signoff-top signoff-eco || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) signoff-checks-eco || status=1; \
 	exit $$status
 
 signoff-tile: tile-views
@@ -97,6 +111,9 @@ signoff-tile: tile-views
 
 signoff-top: top-final
 	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
+
+signoff-eco: eco
+	signoff run signoff/nlm_top_eco.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top_eco
 
 signoff-checks:
 	status=0; \
@@ -113,18 +130,39 @@ signoff-checks:
 	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v || status=1; \
 	exit $$status
 
+# The same checks on release 1.2's ECO top, with the patched constraints and
+# RTL, each in a folder of its own
+ECO = build/nlm_top_eco
+ECO_FLAT = --signoff build/signoff --top nlm_top_eco --constraints $(ECO)/source/constraints
+signoff-checks-eco:
+	status=0; \
+	HIER_FOLDER=build/hier/eco_flat_timing scripts/hier/flat_timing.tcl $(ECO_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/eco_clock_tree scripts/hier/clock_tree.tcl $(ECO_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/eco_clock_slew scripts/hier/clock_slew.tcl $(ECO_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/eco_hold_buffers scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(ECO)/final.odb || status=1; \
+	HIER_FOLDER=build/hier/eco_utilization scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(ECO)/final.odb || status=1; \
+	HIER_FOLDER=build/hier/eco_channels scripts/hier/channels.tcl --nlm_top $(ECO)/final.odb || status=1; \
+	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds $(ECO)/final.gds || status=1; \
+	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds $(ECO)/final.gds --odb $(ECO)/final.odb --report build/hier/eco_antenna_strict/report.txt || status=1; \
+	scripts/scan_shift/run.sh nlm_top_eco || status=1; \
+	scripts/four_state/run.sh --rtl $(ECO)/source/rtl --tile build/nlm_tile/13_final.v nlm_top rtl $(ECO)/final.v || status=1; \
+	exit $$status
+
 # The release bars at both levels on the databases of make signoff, in
 # folders of their own. The command compares each figure with the record
 # that make signoff wrote, and will not record in the same run.
-.PHONY: release-tile release-top
+.PHONY: release-tile release-top release-eco
 release:
-	$(MAKE) -k -j2 release-tile release-top
+	$(MAKE) -k -j3 release-tile release-top release-eco
 
 release-tile:
 	signoff run signoff/nlm_tile.toml -j 7 --release --out build/release/nlm_tile
 
 release-top:
 	signoff run signoff/nlm_top.toml -j 8 --release --out build/release/nlm_top
+
+release-eco:
+	signoff run signoff/nlm_top_eco.toml -j 8 --release --out build/release/nlm_top_eco
 
 # Hand-off views for chip integration and their checks
 # The views are written from each level's final database and never rebuild
@@ -142,6 +180,7 @@ handoff: handoff-views
 handoff-views:
 	$(if $(HANDOFF_MISSING),$(error missing $(HANDOFF_MISSING): run the flow through $(HANDOFF_STAGE) first))
 	HANDOFF_STAGE=$(HANDOFF_STAGE) flow/handoff/run.sh
+	eco/handoff.sh
 
 # Both checks run even when the first one fails.
 handoff-checks:

@@ -651,14 +651,74 @@ make target                what it runs
 ``pictures``               the layout pictures in ``runs/``
 ``handoff``                the hand-off views in ``build/handoff/`` from
                            the final databases, and their checks
-``signoff``                both levels from a clean build, the sign-off
-                           command and the project's own checks
+``eco``                    release 1.2's ECO on the routed top
+                           (``eco/run.sh``)
+``signoff``                both levels and the ECO from a clean build, the
+                           sign-off command and the project's own checks
 ``check-floorplan``        ``scripts/check_floorplan.tcl`` on both levels
 ``test-check-floorplan``   three bad copies of the placed tile, each of
                            which the check must reject
 ``ci-flow``                the tile from a clean build, its check and the
                            bad-input test (about 2 minutes)
 =========================  =================================================
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``FORMAT_ERROR`` as a functional ECO on release 1.1's routed
+top, so ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` stay as they were and
+``make top-final`` still rebuilds release 1.1. ``eco/run.sh`` takes four
+steps, each rerun only when the hash of its inputs changes:
+
+#. ``source`` copies the RTL, the testbench and the constraints into
+   ``build/nlm_top_eco/source`` and applies the patches in ``eco/``.
+#. ``synth`` synthesizes the patched copy with release 1.1's settings.
+#. ``eco`` applies the change to ``build/nlm_top/13_final.odb`` with
+   ``eco/eco.tcl``.
+#. ``final`` writes the DEF, netlist and GDS, and times the result on its own
+   extraction.
+
+No tool computes a functional patch, so ``eco/patch_cones.py`` compares the
+two synthesized netlists by register name. It takes every new register, and
+the fan-in cones of the new registers and of the two registers whose logic
+changes (``u_apb_regs.error_q`` and ``apb_prdata[3]``), back to released
+registers, ports and reset nets. Synthesis buffers are left out, and
+``s_axis_tready`` is joined where the database drives its port buffer rather
+than copied. The patch is 8 registers and 80 gates, plus an input buffer for
+``s_axis_tlast``, which release 1.1 left unread. The three released gates
+that fed only the two changed registers are removed.
+
+``eco/eco.tcl`` then works on the database as follows:
+
+- New registers start at the centre of their module's registers, and each
+  gate at the mean of the pins that it joins. Only the new cells are
+  legalized, with every released cell locked.
+- Each reset pin joins the reset net of the nearest released register on
+  the same reset, so no reset buffer tree is copied.
+- Each new register hangs on the nearest leaf of its clock's register trees
+  that has fewer than 8 sinks. Leaves whose registers are within 0.1 ns of
+  the setup limit are left alone, which keeps the new sinks off the leaf of
+  ``u_stream_in.rows_in``.
+- The four new registers of each clock shift as one segment, the
+  synchronizer's first stage straight into its second, spliced ahead of the
+  nearest scan flop of that clock. Chain 1 grows to 4,854 flops and chain 4
+  to 103.
+- Only the nets whose pins changed or moved lose their wires, and the
+  global and detailed routers route those among the kept wires. The
+  incremental route worked here, so the full reroute of the flow's own ECO
+  stage was not needed.
+- One repair round runs on the ECO's own extraction: slew and capacitance,
+  setup to the flow's 0.1 ns margin and hold. The new wires added coupling
+  beside the released worst path, from ``u_stream_in.rows_in[4]`` to
+  ``A_ADDR[4]`` of ``u_line1.g_memory[0]``, and took its slack from +0.009 to
+  -0.030 ns on the first route. The round resized two gates on that path and
+  buffered the new nets, and the changed nets were routed again.
+- Up to three antenna rounds follow, since the router's repair takes one
+  iteration on a detailed route.
+
+The figures against release 1.1, which sign-off's ``[frozen]`` check and
+goals of ``signoff/nlm_top_eco.toml`` also judge, are in the run record of
+release 1.2.
 
 Results
 -------

@@ -117,27 +117,34 @@ foreach entry $patch_boundary {
       dict set anchors $name [location_of $inst]
     }
     port {
+      # A stream input's released buffer keeps its own loads: the patch's
+      # loads on it cost a path from s_axis_tuser 0.23 ns in a trial, because
+      # the stream budgets leave little room. The patch gets a buffer of its
+      # own beside the pin, as does s_axis_tlast, which release 1.1 left
+      # unread. The APB inputs, with 10 ns to spare, join their released
+      # buffers.
       set bterm [$block findBTerm $where]
       set net [$bterm getNet]
       if {$net eq "NULL"} {
-        # The released top leaves s_axis_tlast unread, so it gets its input
-        # buffer here, placed by the pin like the flow's own.
         set net [new_net $where]
         $bterm connect $net
       }
       set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1" && [string match input* [[$iterm getInst] getName]]} {
-          set buffer [$iterm getInst]
+      if {![string match s_axis_* $where]} {
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[[$load getMaster] getName] eq "sg13g2_buf_1" && [string match input* [$load getName]]} {
+            set buffer $load
+          }
         }
       }
       if {$buffer eq ""} {
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] input_$where]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect [new_net net_$where]
-        set box [lindex [$bterm getBPins] 0]
-        set box [$box getBBox]
-        $buffer setLocation [expr {[$box xMin] + [dbu 4.8]}] [$box yMin]
+        set label [regsub -all {[][]} $where _]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] eco_input_$label]
+        connect $buffer A $net
+        connect $buffer X [new_net eco_net_$label]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [expr {[$box xMin] + [dbu 4.8]}] [expr {[$box yMin] + [dbu 4.8]}]
         $buffer setPlacementStatus PLACED
         lappend added_cells $buffer
       }

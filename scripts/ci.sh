@@ -49,6 +49,13 @@ step signoff-top verdict build/ci/signoff-top.out \
 step signoff-tile verdict build/ci/signoff-tile.out \
   signoff run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/nlm_tile
 
+# Release 1.2: the patched copy of the sources and the ECO configuration's
+# function checks
+step eco-source eco/run.sh source
+step signoff-eco verdict build/ci/signoff-eco.out \
+  signoff run signoff/nlm_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/nlm_top_eco
+step four-state-eco bash scripts/four_state/run.sh --rtl build/nlm_top_eco/source/rtl nlm_top rtl
+
 # Tile from a clean build through placement, with the floorplan and scan checks
 step flow-tile make ci-flow
 step flow-tile-views env LEVEL=nlm_tile VIEW_SOURCE=8_detail_place \

@@ -4,8 +4,10 @@ set -uo pipefail
 
 usage() {
   cat >&2 <<EOF
-usage: $0 [--self-test] [--tile NETLIST] nlm_tile|nlm_top [SOURCE ...]
+usage: $0 [--self-test] [--tile NETLIST] [--rtl DIR] nlm_tile|nlm_top [SOURCE ...]
   SOURCE      rtl, or a netlist of the level (build/nlm_top/12_final.v)
+  --rtl       folder that holds the RTL's common/, tile/ and top/, by default
+              rtl (release 1.2's patched copy is build/nlm_top_eco/source/rtl)
   --tile      netlist of the hardened tiles inside a top netlist, by default
               the file of the same name in build/nlm_tile
   --self-test run on bad copies of each source, which must all fail
@@ -16,10 +18,12 @@ EOF
 
 self_test=0
 tile_netlist=
+rtl_root=rtl
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) self_test=1; shift ;;
     --tile) [ $# -ge 2 ] || usage; tile_netlist=$2; shift 2 ;;
+    --rtl) [ $# -ge 2 ] || usage; rtl_root=$2; shift 2 ;;
     -h|--help) usage ;;
     -*) usage ;;
     *) break ;;
@@ -63,6 +67,7 @@ for file in "$cell_models/sg13g2_stdcell.v" "$cell_models/sg13g2_udp.v" "$cell_l
 done
 
 work=$root/build/checks/$level/four_state
+[ "$rtl_root" = rtl ] || work=$root/build/checks/$level/four_state_$(echo "$rtl_root" | tr / _)
 mkdir -p "$work/models"
 
 # Cell models
@@ -94,8 +99,8 @@ sram_files() {
 }
 
 rtl_files() {
-  local dirs="rtl/common rtl/tile"
-  [ "$1" = nlm_top ] && dirs="rtl/common rtl/top"
+  local dirs="$rtl_root/common $rtl_root/tile"
+  [ "$1" = nlm_top ] && dirs="$rtl_root/common $rtl_root/top"
   local dir
   for dir in $dirs; do ls "$dir"/*.sv; done
 }

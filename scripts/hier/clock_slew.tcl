@@ -5,6 +5,7 @@ exec env HIER_ARGS="$(printf '%s\n' "$@")" sta -no_init -no_splash -threads 4 -e
 source [file join [file dirname [info script]] common.tcl]
 set options [hier::start clock_slew [info script] {
   signoff build/signoff
+  top nlm_top
   constraints constraints
   corners {slow fast}
   modes {func shift}
@@ -134,7 +135,7 @@ proc clock_network {clock} {
 }
 
 hier::guard {
-  set tiles [hier::load_flat [dict get $options signoff] $constraints $corners $modes]
+  set tiles [hier::load_flat [dict get $options signoff] $constraints $corners $modes [dict get $options top]]
   if {![dict size $limits]} {
     hier::cannot "the $modes SDC sets no set_max_transition -clock_path once read"
   }

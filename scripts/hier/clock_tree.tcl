@@ -5,6 +5,7 @@ exec env HIER_ARGS="$(printf '%s\n' "$@")" sta -no_init -no_splash -threads 4 -e
 source [file join [file dirname [info script]] common.tcl]
 set options [hier::start clock_tree [info script] {
   signoff build/signoff
+  top nlm_top
   constraints constraints
   corners {slow fast}
   modes {func shift}
@@ -82,7 +83,7 @@ proc late_latency {pin clock} {
 }
 
 hier::guard {
-  set tiles [hier::load_flat [dict get $options signoff] [dict get $options constraints] $corners $modes]
+  set tiles [hier::load_flat [dict get $options signoff] [dict get $options constraints] $corners $modes [dict get $options top]]
   set clock [dict get $options clock]
   if {![llength [get_clocks -quiet $clock]]} {
     hier::cannot "the SDC makes no clock $clock"

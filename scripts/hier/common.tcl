@@ -186,7 +186,7 @@ proc hier::require {paths} {
 # is read with the tree marked as built, so that its port budgets count from
 # the propagated clock. The SDC is read before the parasitics because a load
 # set after read_spef is timed wrongly until the SPEF is read again.
-proc hier::load_flat {signoff constraints corner mode} {
+proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
   variable corners
   variable platform
   variable sram_views
@@ -196,9 +196,9 @@ proc hier::load_flat {signoff constraints corner mode} {
   }
   set corner_name [dict get $corners $corner name]
   set sram_corner [dict get $corners $corner sram]
-  set top_netlist $signoff/nlm_top/layout/final.v
+  set top_netlist $signoff/$top/layout/final.v
   set tile_netlist $signoff/nlm_tile/layout/final.v
-  set top_spef $signoff/nlm_top/parasitics/$corner_name.spef
+  set top_spef $signoff/$top/parasitics/$corner_name.spef
   set tile_spef $signoff/nlm_tile/parasitics/$corner_name.spef
   set sdc $constraints/nlm_top.$mode.sdc
   set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib \

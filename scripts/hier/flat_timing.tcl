@@ -5,6 +5,7 @@ exec env HIER_ARGS="$(printf '%s\n' "$@")" sta -no_init -no_splash -threads 4 -e
 source [file join [file dirname [info script]] common.tcl]
 set options [hier::start flat_timing [info script] {
   signoff build/signoff
+  top nlm_top
   constraints constraints
   corners {slow fast}
   modes {func shift}
@@ -38,7 +39,7 @@ if {[llength $corners] != 1 || [llength $modes] != 1} {
 
 # One session
 hier::guard {
-  set tiles [hier::load_flat [dict get $options signoff] [dict get $options constraints] $corners $modes]
+  set tiles [hier::load_flat [dict get $options signoff] [dict get $options constraints] $corners $modes [dict get $options top]]
   set unannotated [hier::unannotated]
 
   set misses {}

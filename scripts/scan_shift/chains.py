@@ -26,9 +26,10 @@ def is_reset(name):
 class ScanModule:
     """Chains of one module, with hardened blocks entered through their own chains."""
 
-    def __init__(self, design, blocks):
+    def __init__(self, design, blocks, added=0):
         self.design = design
         self.blocks = blocks
+        self.added = added
         self.errors = []
         self.module = design.module
         self.scan_in = self.numbered("scan_in")
@@ -250,14 +251,27 @@ class ScanModule:
 
         # Balance
         # The flow splits each clock's flops evenly over that clock's chains.
+        # An ECO may add a segment of up to self.added flops of each clock to
+        # one chain, which is then judged without them.
         for domain, indices in counts.items():
             own = [sum(1 for element in self.chains[index] if element[0] == "flop") for index in indices]
-            total = sum(own)
-            low, high = total // len(indices), -(-total // len(indices))
-            for index, length in zip(indices, own):
-                if not low <= length <= high:
-                    self.errors.append(f"chain {index} has {length} own flops, expected {low} to {high} "
-                                       f"({total} scan flops on {domain} over {len(indices)} chains)")
+            complaints = None
+            for extra in sorted({0} | set(range(len(indices))) if self.added else {0}):
+                trial = list(own)
+                if self.added:
+                    trial[extra] -= min(self.added, trial[extra])
+                total = sum(trial)
+                low, high = total // len(indices), -(-total // len(indices))
+                found = [f"chain {index} has {length} own flops, expected {low} to {high} "
+                         f"({total} scan flops on {domain} over {len(indices)} chains"
+                         f"{', less an ECO segment' if self.added else ''})"
+                         for index, length in zip(indices, trial) if not low <= length <= high]
+                if not found:
+                    complaints = []
+                    break
+                if complaints is None:
+                    complaints = found
+            self.errors.extend(complaints)
 
     def forced(self, name, values):
         """Value a flop is held at by its reset or set pins, FREE if none, None if unknown."""
@@ -312,7 +326,7 @@ class ScanModule:
         return lengths
 
 
-def load(netlist, liberty, top, block_netlists):
+def load(netlist, liberty, top, block_netlists, added=0):
     cells = read_liberty(liberty)
     blocks = {}
     for path in block_netlists:
@@ -323,7 +337,7 @@ def load(netlist, liberty, top, block_netlists):
     if top not in modules:
         raise Trouble(f"{netlist} has no module {top}")
     design = Design(modules[top], cells, {name: block.module for name, block in blocks.items()})
-    scan = ScanModule(design, blocks)
+    scan = ScanModule(design, blocks, added)
     for name, block in blocks.items():
         scan.errors[:0] = [f"{name}: {error}" for error in block.errors]
     return scan
@@ -376,7 +390,7 @@ def predict(state, held, stimulus):
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block)
+    scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block, arguments.added)
     module = scan.module
     lengths = scan.lengths()
     for index, chain in enumerate(scan.chains):
@@ -663,6 +677,8 @@ def main():
     commands.choices["prepare"].add_argument("--block", action="append", default=[])
     commands.choices["prepare"].add_argument("--out", required=True)
     commands.choices["prepare"].add_argument("--keep-going", action="store_true")
+    commands.choices["prepare"].add_argument("--added", type=int, default=0,
+                                             help="flops of each clock that an ECO adds to one chain")
     commands.choices["mutate"].add_argument("--kind", choices=("cut", "bypass"), required=True)
     commands.choices["mutate"].add_argument("--output", required=True)
     commands.add_parser("compare").add_argument("--out", required=True)

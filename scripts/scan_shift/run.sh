@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed level. Usage: run.sh [--self-test] LEVEL
+# nlm_top_eco is release 1.2's ECO top, whose new flops shift as one segment
+# of each clock.
 set -uo pipefail
 
 self_test=0
@@ -9,8 +11,8 @@ if [ "${1:-}" = --self-test ]; then
 fi
 level=${1:-}
 case $level in
-  nlm_tile|nlm_top) ;;
-  "") [ $self_test = 1 ] && level=nlm_tile || { echo "usage: $0 [--self-test] nlm_tile|nlm_top" >&2; exit 2; } ;;
+  nlm_tile|nlm_top|nlm_top_eco) ;;
+  "") [ $self_test = 1 ] && level=nlm_tile || { echo "usage: $0 [--self-test] nlm_tile|nlm_top|nlm_top_eco" >&2; exit 2; } ;;
   *) echo "scan_shift $level: FAIL, unknown level"; exit 2 ;;
 esac
 
@@ -53,6 +55,7 @@ fi
 # out. Stages are taken in the order that flow/run.sh runs them.
 stages_of() {
   local order
+  [ "$1" = nlm_top_eco ] && { echo final; return; }
   order=$(sed -n "s/^ *$1) *stages=\"\(.*\)\" *;;.*/\1/p" flow/run.sh)
   [ -n "$order" ] || order=$(ls build/$1/*.odb 2>/dev/null | xargs -n1 basename | sed 's/\.odb$//' | sort -n)
   echo "$order" | tr ' ' '\n' | tac
@@ -79,7 +82,10 @@ work=$checks/$level/scan_shift
 mkdir -p "$work"
 stage=$(write_netlist "$level" "$work/netlist.v" 2> "$work/netlist.err") || fail "$(cat "$work/netlist.err")"
 blocks=()
-if [ "$level" = nlm_top ]; then
+top=${level%_eco}
+added=0
+[ "$level" = nlm_top_eco ] && added=4
+if [ "$top" = nlm_top ]; then
   mkdir -p "$checks/nlm_tile/scan_shift"
   write_netlist nlm_tile "$checks/nlm_tile/scan_shift/netlist.v" > /dev/null 2> "$work/netlist.err" \
     || fail "tile netlist: $(cat "$work/netlist.err")"
@@ -92,8 +98,8 @@ check_netlist() {
   local netlist=$1 folder=$2 keep=${3:-}
   local sources=("$cells" "$here/clock_gates.v")
   mkdir -p "$folder"
-  python3 "$here/chains.py" prepare --netlist "$netlist" --liberty "$liberty" --top "$level" \
-    "${blocks[@]}" --out "$folder" $keep > "$folder/prepare.log" 2>&1
+  python3 "$here/chains.py" prepare --netlist "$netlist" --liberty "$liberty" --top "$top" \
+    "${blocks[@]}" --added $added --out "$folder" $keep > "$folder/prepare.log" 2>&1
   local status=$?
   cat "$folder/prepare.log"
   [ $status = 0 ] || return 1
@@ -139,9 +145,9 @@ check_netlist "$work/netlist.v" "$work/run" > "$work/check.log" 2>&1 \
 
 bad=$checks/$level/scan_shift_self_test
 mkdir -p "$bad"
-python3 "$here/chains.py" mutate --kind cut --netlist "$work/netlist.v" --liberty "$liberty" --top "$level" \
+python3 "$here/chains.py" mutate --kind cut --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
   --output "$bad/cut.v" > "$bad/cut_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/cut_mutate.log")"
-python3 "$here/chains.py" mutate --kind bypass --netlist "$work/netlist.v" --liberty "$liberty" --top "$level" \
+python3 "$here/chains.py" mutate --kind bypass --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
   --output "$bad/bypass.v" > "$bad/bypass_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/bypass_mutate.log")"
 
 check_netlist "$bad/cut.v" "$bad/cut" > "$bad/cut.log" 2>&1
@@ -150,10 +156,21 @@ check_netlist "$bad/bypass.v" "$bad/bypass" --keep-going > "$bad/bypass.log" 2>&
 bypass_status=$?
 cat "$bad/cut_mutate.log" "$bad/cut.log" "$bad/bypass_mutate.log" "$bad/bypass.log"
 
+# The ECO top's chains also must fail the balance with one flop less
+# allowed for the ECO's segment.
+balance_caught=none
+if [ $added -gt 0 ]; then
+  python3 "$here/chains.py" prepare --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
+    "${blocks[@]}" --added $((added - 1)) --out "$bad/balance" > "$bad/balance.log" 2>&1
+  balance_caught=$([ $? != 0 ] && grep -m1 'own flops, expected' "$bad/balance.log")
+  cat "$bad/balance.log"
+fi
+
 cut_caught=$(grep -m1 'broken after' "$bad/cut.log")
 bypass_caught=$(grep -m1 -E 'chain [0-9]+ \([0-9]+ flops\):.*bits wrong' "$bad/bypass.log")
-if [ $cut_status != 0 ] && [ -n "$cut_caught" ] && [ $bypass_status != 0 ] && [ -n "$bypass_caught" ]; then
-  echo "scan_shift self-test $level: PASS, the cut chain and the missing test_mode bypass both fail the check, $(( $(date +%s) - start )) s"
+if [ $cut_status != 0 ] && [ -n "$cut_caught" ] && [ $bypass_status != 0 ] && [ -n "$bypass_caught" ] \
+   && [ -n "$balance_caught" ]; then
+  echo "scan_shift self-test $level: PASS, the cut chain and the missing test_mode bypass$([ $added -gt 0 ] && echo ' and a smaller ECO allowance') fail the check, $(( $(date +%s) - start )) s"
   exit 0
 fi
 echo "scan_shift self-test $level: FAIL, a bad netlist passed (cut status $cut_status, bypass status $bypass_status)"

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Hand-off views of release 1.2's ECO top, which replace release 1.1's top
+# beside the unchanged tile views. The release's own hand-off scripts are run
+# unchanged, from a folder in which build/nlm_top/final and constraints/ are
+# the ECO's database and the patched constraints.
+set -euo pipefail
+
+root=$(pwd)
+eco=build/nlm_top_eco
+out=build/handoff/nlm_top
+work=build/handoff_work/eco
+logs=build/handoff_work/logs
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+
+for ext in odb v gds def; do
+  [ -f $eco/final.$ext ] || { echo "handoff: $eco/final.$ext is missing, run make eco first" >&2; exit 1; }
+done
+[ -f build/handoff/nlm_tile/nlm_tile_slow.lib ] || { echo "handoff: the tile's views are missing" >&2; exit 1; }
+
+# Paths of the release's scripts, mapped onto the ECO
+rm -rf $work
+mkdir -p $work/build/nlm_top $work/build/nlm_top_eco $logs
+for ext in odb v gds def; do
+  ln -s $root/$eco/final.$ext $work/build/nlm_top/final.$ext
+done
+ln -s $root/$eco/source $work/build/nlm_top_eco/source
+ln -s $root/$eco/source/constraints $work/constraints
+ln -s $root/build/handoff $work/build/handoff
+ln -s $root/build/handoff_work $work/build/handoff_work
+ln -s $root/flow $work/flow
+
+run() {
+  local name=$1 script=$2
+  shift 2
+  local log=$logs/$name.log start=$SECONDS
+  echo "handoff $name: running, log in $log"
+  if ! (cd $work && env "$@" openroad -no_init -no_splash -exit -threads 4 "$script" > "$root/$log" 2>&1); then
+    echo "handoff $name: failed, see $log" >&2
+    tail -5 "$log" >&2
+    exit 1
+  fi
+  echo "handoff $name: done in $(( SECONDS - start )) s"
+}
+
+rm -f $out/*
+run eco_top_parasitics flow/handoff/parasitics.tcl LEVEL=nlm_top HANDOFF_STAGE=final
+run eco_top_sdc_func flow/handoff/sdc.tcl LEVEL=nlm_top HANDOFF_STAGE=final HANDOFF_MODE=func
+run eco_top_sdc_shift flow/handoff/sdc.tcl LEVEL=nlm_top HANDOFF_STAGE=final HANDOFF_MODE=shift
+cp $eco/final.gds $out/nlm_top.gds
+cp $eco/final.v $out/nlm_top.v
+
+# Manifest
+manifest=build/handoff/manifest.txt
+{
+  grep -v '^nlm_top/' $manifest | sed '/^$/,$d'
+  echo "The top is release 1.2's: the format error ECO on release 1.1's routed top ($eco/final)."
+  echo
+  for file in build/handoff/nlm_tile/* $out/*; do
+    printf '%-32s %10d  %s\n' "${file#build/handoff/}" "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-16)"
+  done
+} > $manifest.new
+mv $manifest.new $manifest
