@@ -102,8 +102,7 @@ signoff: clean-tile clean-top clean-eco
 signoff-run:
 	status=0; \
 	$(MAKE) -k -j3 signoff-tile signoff-top signoff-eco || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) signoff-checks-eco || status=1; \
+	$(MAKE) -k -j2 signoff-checks signoff-checks-eco || status=1; \
 	exit $$status
 
 signoff-tile: tile-views
@@ -131,11 +130,14 @@ signoff-checks:
 	exit $$status
 
 # The same checks on release 1.2's ECO top, with the patched constraints and
-# RTL, each in a folder of its own
+# RTL, each in a folder of its own, beside those of release 1.1's top. Scan
+# shift runs first, so that the two scan checks never write the shared cell
+# models at once. Then the table of the worst paths before and after.
 ECO = build/nlm_top_eco
 ECO_FLAT = --signoff build/signoff --top nlm_top_eco --constraints $(ECO)/source/constraints
 signoff-checks-eco:
 	status=0; \
+	scripts/scan_shift/run.sh nlm_top_eco || status=1; \
 	HIER_FOLDER=build/hier/eco_flat_timing scripts/hier/flat_timing.tcl $(ECO_FLAT) || status=1; \
 	HIER_FOLDER=build/hier/eco_clock_tree scripts/hier/clock_tree.tcl $(ECO_FLAT) || status=1; \
 	HIER_FOLDER=build/hier/eco_clock_slew scripts/hier/clock_slew.tcl $(ECO_FLAT) || status=1; \
@@ -144,8 +146,8 @@ signoff-checks-eco:
 	HIER_FOLDER=build/hier/eco_channels scripts/hier/channels.tcl --nlm_top $(ECO)/final.odb || status=1; \
 	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds $(ECO)/final.gds || status=1; \
 	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds $(ECO)/final.gds --odb $(ECO)/final.odb --report build/hier/eco_antenna_strict/report.txt || status=1; \
-	scripts/scan_shift/run.sh nlm_top_eco || status=1; \
 	scripts/four_state/run.sh --rtl $(ECO)/source/rtl --tile build/nlm_tile/13_final.v nlm_top rtl $(ECO)/final.v || status=1; \
+	eco/path_table.sh build/signoff/nlm_top build/signoff/nlm_top_eco || status=1; \
 	exit $$status
 
 # The release bars at both levels on the databases of make signoff, in

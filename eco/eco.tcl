@@ -12,32 +12,24 @@ read_db $release/13_final.odb
 set block [odb_block]
 set db [ord::get_db]
 
-# Release state
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set fill_before 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} { incr fill_before }
+proc snapshot_places {} {
+  set places {}
+  foreach inst [[odb_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
 }
 
-# Nets whose pins change, for the incremental route
-set touched {}
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
-}
+# Release state
+set before [snapshot_places]
 
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     utl::error FLW 101 "[$inst getName] has no pin $pin"
   }
-  touch [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  touch $net
 }
 
 proc new_net {name} {
@@ -49,7 +41,6 @@ proc new_net {name} {
   }
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
-  touch $net
   return $net
 }
 
@@ -220,7 +211,6 @@ foreach entry $patch_rewired {
     foreach iterm [$driver getITerms] {
       set other [$iterm getNet]
       if {$other eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL}} continue
-      touch $other
       if {[$iterm isInputSignal]} { lappend dead $other }
     }
     lappend removed [$driver getName]
@@ -529,14 +519,6 @@ proc route_changes {reference label} {
     utl::error FLW 105 "the $label route left $violations violations"
   }
   return $changed
-}
-
-proc snapshot_places {} {
-  set places {}
-  foreach inst [[odb_block] getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
 }
 
 set routed_nets [route_changes $routed_before patch]

@@ -612,7 +612,7 @@ def compare(arguments):
 # Bad inputs
 def mutate(arguments):
     text = Path(arguments.netlist).read_text()
-    scan = load(arguments.netlist, arguments.liberty, arguments.top, [])
+    scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block)
     design = scan.design
     if arguments.kind == "cut":
         chain = scan.chains[min(1, len(scan.chains) - 1)]
@@ -680,6 +680,7 @@ def main():
     commands.choices["prepare"].add_argument("--added", type=int, default=0,
                                              help="flops of each clock that an ECO adds to one chain")
     commands.choices["mutate"].add_argument("--kind", choices=("cut", "bypass"), required=True)
+    commands.choices["mutate"].add_argument("--block", action="append", default=[])
     commands.choices["mutate"].add_argument("--output", required=True)
     commands.add_parser("compare").add_argument("--out", required=True)
     arguments = parser.parse_args()

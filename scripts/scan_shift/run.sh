@@ -146,9 +146,9 @@ check_netlist "$work/netlist.v" "$work/run" > "$work/check.log" 2>&1 \
 bad=$checks/$level/scan_shift_self_test
 mkdir -p "$bad"
 python3 "$here/chains.py" mutate --kind cut --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
-  --output "$bad/cut.v" > "$bad/cut_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/cut_mutate.log")"
+  "${blocks[@]}" --output "$bad/cut.v" > "$bad/cut_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/cut_mutate.log")"
 python3 "$here/chains.py" mutate --kind bypass --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
-  --output "$bad/bypass.v" > "$bad/bypass_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/bypass_mutate.log")"
+  "${blocks[@]}" --output "$bad/bypass.v" > "$bad/bypass_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/bypass_mutate.log")"
 
 check_netlist "$bad/cut.v" "$bad/cut" > "$bad/cut.log" 2>&1
 cut_status=$?
