@@ -217,6 +217,62 @@ case files with one expected word changed, on a truncated case file and on a
 missing one. It was also run against a behavioural model of ``nlm_top`` with 14
 deliberate faults, each of which at least one run caught.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2's bench is ``eco/tb.patch``, which ``eco/run.sh source`` applies
+to a copy in ``build/nlm_top_eco/source/tb/``. It was written from the
+specification's format rules and the windows in *NLM filter interface*,
+section Format error report, apart from the RTL patch. It keeps the same
+twelve runs and every check of release 1.1, except one that the new
+register map changes: a write of all ones to ``STATUS`` now expects no
+``apb_pslverr``, and a write of 0xFFFFFFF7 expects it. The patched
+``run_bench.sh`` runs the patched RTL by default, with its build in
+``build/nlm_top_eco/source/bench`` (``BENCH_BUILD`` moves it).
+
+The flag is checked against the specification in every run:
+
+- The runs of correct frames (``workload``, ``basic``, ``blocks``, ``wide``,
+  ``pass2_off``, ``black``, ``flat``, ``stalls``) end by reading the flag
+  at 0.
+- ``frames`` sends the 17 frames of ``tests/cases/format.hex`` (8x8 to
+  256x8, 13 of them broken, every kind of break and several at ``W = 8``)
+  back to back while ``STATUS`` is polled and cleared at random, with the
+  pixels still bit-exact, then each frame alone, where the flag must equal
+  the model's flag for that frame.
+- ``input`` sends one break at a time of eight kinds (first beat, mid-row
+  ``tlast``, missing ``tlast``, ``tuser`` inside a frame, last beat, three
+  at ``W = 8``) and reads the flag just after the second ``pclk`` edge (0)
+  and the third (1). Then 16 frames of random size with random breaks,
+  stray beats, gaps and stalls, polled and cleared at random, and correct
+  frames with stray beats between them, which must leave the flag at 0.
+- ``apb`` starts with both resets together at their minimum length, checks
+  that six ``STATUS`` writes with bit 3 at 0 return ``apb_pslverr`` and
+  change nothing, and sweeps a clear across the setting of a new break over
+  16 ``pclk`` offsets at two ``clk`` phases.
+- ``resets`` asserts each reset alone in mid-traffic with broken frames,
+  ``rst_n`` from 0 to 47 ``clk`` cycles after a break, a break on every
+  ``clk`` edge from 30 before ``presetn`` falls to 14 after it with
+  ``presetn`` at its minimum length, and both resets together at their
+  minimum length at random points after breaks. Every reset is followed by a
+  ``STATUS`` access in its first cycle.
+
+Inside a stated window the bench accepts either value, and outside it only
+the stated one. The set edge is checked exactly (the third ``pclk`` edge)
+only when the handshake is idle, taken as no break or reset in the previous
+600 ns, and otherwise within the simulation bound of ``9 T_p + 6 T_c``. The
+interface does not say whether a clear acts at the end of its setup or its
+access phase, so the bench allows both. The twelve runs take about 5 s on
+the RTL, against 2.8 s for release 1.1's bench, and all pass from all-ones
+and random start states as well. Release 1.1's RTL fails every new check.
+
+In the free windows the RTL behaves as follows (simulation, not a promise of
+the interface): a clear that ends up to about 55 ns after the break's beat
+leaves the flag set, and from about 65 ns it ends at 0. Breaks from 30
+``clk`` edges before ``presetn`` falls to the second edge after it are
+lost, and from the third edge on they are reported. ``rst_n`` lost the
+break in one of 48 steps, when it fell 0.4 cycles after the beat.
+
 Unit benches
 ------------
 

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Logic of a functional patch, for the ECO on a routed database.
-
-Reads the released synthesized netlist and the patched one, and writes a Tcl
-file for eco/eco.tcl with the cells that the patch adds: every new register,
-and the fan-in cones of the new registers and of the registers named as
-changed, walked back to registers, ports and resets. Register names match
-between the two netlists, gate and net names do not, so each cone is taken
-whole from the patched netlist and joined to the database at register
-outputs, ports and reset nets.
-"""
+"""Cells of a functional patch, taken from the patched netlist for eco/eco.tcl."""
 
 import argparse
 import os
@@ -109,6 +100,9 @@ def main():
     outputs = output_pins()
     release = Netlist(args.release, outputs)
     patched = Netlist(args.patched, outputs)
+    # Register names match between the two netlists, gate and net names do
+    # not, so each cone is copied whole from the patched netlist and joined to
+    # the database at released registers, ports and reset nets.
     released_registers = release.registers()
     patched_registers = patched.registers()
 

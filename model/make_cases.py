@@ -19,6 +19,17 @@ CASE_FORMAT = """\
 // Beats are in raster order, a row is W/8 beats, and the pixel at column 8q+i
 // is in bits 8i+7:8i of beat q of its row."""
 
+FORMAT_CASE_FORMAT = """\
+// One 64-bit word per line. Word 0 is the number of frames. Each frame is a
+// descriptor word, then H*W/8 input beats, then H*W/8 expected output beats,
+// then the tuser and tlast of the input beats in ceil(H*W/256) mark words:
+// beat b has tlast in bit 2*(b%32) and tuser in bit 2*(b%32)+1 of mark word b/32.
+// Descriptor: [15:0] W, [31:16] H, [35:32] SHIFT1, [39:36] SHIFT2, [40] EN1, [41] EN2,
+// and [48] the model's FORMAT_ERROR, 1 when a beat of the frame breaks the row format.
+// Beats are in raster order, a row is W/8 beats, and the pixel at column 8q+i
+// is in bits 8i+7:8i of beat q of its row. Frames are counted by their
+// descriptor, so the expected beats do not depend on the marks."""
+
 TILE_FORMAT = """\
 // One 64-bit word per line. Word 0 is the number of blocks. Each block is 51 words:
 //   1 word: the block's shift in [3:0]
@@ -161,6 +172,136 @@ def cases():
                 (64, 10, 4, 6, 1, 1)])
         ],
     }
+
+
+# Row format breaks (release 1.2)
+
+def row_marks(width, height):
+    """(tuser, tlast) of each beat of a frame that keeps the row format."""
+    row_beats = width // 8
+    return [(int(b == 0), int(b % row_beats == row_beats - 1))
+            for b in range(width * height // 8)]
+
+
+def with_marks(f, changes):
+    marks = row_marks(f["width"], f["height"])
+    for beat, mark in changes.items():
+        marks[beat] = mark
+    return dict(f, marks=marks)
+
+
+def random_breaks(rng, f, percent):
+    """Flips tlast, or sets tuser, on about percent of the beats after the first."""
+    marks = row_marks(f["width"], f["height"])
+    changes = {}
+    for beat, (user, last) in enumerate(marks):
+        if beat == 0 or rng.randrange(100) >= percent:
+            continue
+        if rng.randrange(3) == 0:
+            changes[beat] = (1, last)
+        else:
+            changes[beat] = (user, 1 - last)
+    return with_marks(f, changes)
+
+
+def format_case():
+    """Frames of several sizes, most with one kind of break, back to back."""
+    rng = random.Random(140)
+
+    def image(k, width, height, shift1, shift2, en1=1, en2=1):
+        return frame(ultrasound(130 + k, width, height), width, height, shift1, shift2, en1, en2)
+
+    def all_beats(width, height, mark_of):
+        return {b: mark_of(b) for b in range(width * height // 8)}
+
+    return [
+        with_marks(image(0, 8, 8, 4, 5), {}),
+        with_marks(image(1, 8, 8, 3, 4), {3: (0, 0)}),
+        with_marks(image(2, 8, 10, 5, 3, en1=0), {5: (1, 1)}),
+        with_marks(image(3, 8, 8, 4, 4), {0: (1, 0)}),
+        with_marks(image(4, 16, 8, 4, 5), {0: (1, 1)}),
+        with_marks(image(5, 16, 8, 2, 6), {}),
+        with_marks(image(6, 32, 8, 4, 4), {5: (0, 1)}),
+        with_marks(image(7, 32, 12, 3, 5), {11: (0, 0)}),
+        with_marks(image(8, 256, 8, 4, 4), {30: (0, 1), 31: (0, 0)}),
+        with_marks(image(9, 256, 8, 5, 3, en2=0), {32: (1, 0)}),
+        with_marks(image(10, 24, 10, 4, 6), {29: (0, 0)}),
+        with_marks(image(11, 40, 8, 6, 3), {}),
+        with_marks(image(12, 64, 8, 4, 5), {63: (1, 1)}),
+        with_marks(image(13, 16, 12, 3, 3), all_beats(16, 12, lambda b: (int(b == 0), 0))),
+        with_marks(image(14, 8, 8, 4, 4, en1=0, en2=0), all_beats(8, 8, lambda b: (1, 1))),
+        random_breaks(rng, image(15, 48, 10, 4, 4), 10),
+        with_marks(image(16, 8, 8, 5, 5), {}),
+    ]
+
+
+def pack_marks(marks):
+    words = []
+    for base in range(0, len(marks), 32):
+        words.append(sum((last | (user << 1)) << (2 * (b - base))
+                         for b, (user, last) in enumerate(marks[base:base + 32], base)))
+    return words
+
+
+def unpack_marks(words, beats):
+    return [((words[b // 32] >> (2 * (b % 32) + 1)) & 1, (words[b // 32] >> (2 * (b % 32))) & 1)
+            for b in range(beats)]
+
+
+def format_words(frames):
+    words = [len(frames)]
+    for f in frames:
+        flag = model.frame_breaks_format(f["width"], f["marks"])
+        words.append(descriptor(f) | (int(flag) << 48))
+        words += pack_beats(f["image"])
+        words += pack_beats(expected(f))
+        words += pack_marks(f["marks"])
+    return words
+
+
+def format_summary(frames):
+    lines = []
+    for line, f in zip(case_summary(frames), frames):
+        breaks = model.format_breaks(f["width"], f["marks"])
+        if not breaks:
+            line += ", row format kept"
+        elif len(breaks) <= 4:
+            line += ", breaks at beat %s" % ", ".join(str(b) for b in breaks)
+        else:
+            line += ", %d breaks from beat %d" % (len(breaks), breaks[0])
+        lines.append(line)
+    return lines
+
+
+def compare_format_case(words):
+    """Mismatches of the expected beats and flags in a format case with the model."""
+    problems = []
+    position = 1
+    for number in range(words[0]):
+        word = words[position]
+        width, height = word & 0xFFFF, (word >> 16) & 0xFFFF
+        shift1, shift2 = (word >> 32) & 0xF, (word >> 36) & 0xF
+        en1, en2 = (word >> 40) & 1, (word >> 41) & 1
+        beats = width * height // 8
+        mark_words = (beats + 31) // 32
+        position += 1
+        image = unpack_beats(words[position:position + beats])
+        position += beats
+        stored = words[position:position + beats]
+        position += beats
+        marks = unpack_marks(words[position:position + mark_words], beats)
+        position += mark_words
+        output = model.filter_frame(image, width, height, shift1, shift2, en1, en2)
+        for index, (got, want) in enumerate(zip(stored, pack_beats(output))):
+            if got != want:
+                problems.append("frame %d beat %d: file %016x, model %016x"
+                                % (number, index, got, want))
+        flag = model.frame_breaks_format(width, marks)
+        if (word >> 48) & 1 != flag:
+            problems.append("frame %d: file flag %d, model %d" % (number, (word >> 48) & 1, flag))
+    if position != len(words):
+        problems.append("%d words after the last frame" % (len(words) - position))
+    return problems
 
 
 def pack_beats(pixels):
@@ -326,6 +467,11 @@ def generate():
         comments = CASE_FORMAT.splitlines() + case_summary(frames)
         comments.append("// %d words" % len(words))
         files[name + ".hex"] = format_file(comments, words)
+    frames = format_case()
+    words = format_words(frames)
+    comments = FORMAT_CASE_FORMAT.splitlines() + format_summary(frames)
+    comments.append("// %d words" % len(words))
+    files["format.hex"] = format_file(comments, words)
     words = tile_words(tile_blocks())
     comments = TILE_FORMAT.splitlines() + ["// %d blocks, %d words" % (words[0], len(words))]
     files["tile_blocks.hex"] = format_file(comments, words)
@@ -356,7 +502,8 @@ def main():
             failed = True
             continue
         words = read_words(path)
-        compare = compare_tile_blocks if name == "tile_blocks.hex" else compare_case
+        compare = {"tile_blocks.hex": compare_tile_blocks,
+                   "format.hex": compare_format_case}.get(name, compare_case)
         problems = compare(words)
         with open(path) as handle:
             if handle.read() != text:

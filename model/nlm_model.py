@@ -219,3 +219,23 @@ def filter_pass(image, width, height, shift, enable):
 def filter_frame(image, width, height, shift1, shift2, en1, en2):
     first = filter_pass(image, width, height, shift1, en1)
     return filter_pass(first, width, height, shift2, en2)
+
+
+# Input row format (release 1.2)
+
+def breaks_format(width, beat, user, last):
+    """True when beat `beat` of a frame, counted from its tuser beat, breaks the row format."""
+    row_beats = width // 8
+    row_end = beat % row_beats == row_beats - 1
+    return bool(last) != row_end or (bool(user) and beat != 0)
+
+
+def format_breaks(width, marks):
+    """Beats of a frame that break the format; marks holds (tuser, tlast) for each beat."""
+    return [beat for beat, (user, last) in enumerate(marks)
+            if breaks_format(width, beat, user, last)]
+
+
+def frame_breaks_format(width, marks):
+    """True when a frame with these (tuser, tlast) marks sets FORMAT_ERROR."""
+    return bool(format_breaks(width, marks))

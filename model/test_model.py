@@ -191,10 +191,69 @@ def check_committed_cases():
     assert make_cases.compare_tile_blocks(make_cases.read_words(path)) == []
 
 
+# Row format (release 1.2)
+
+def check_format_rule():
+    # The examples of the interface document: width, beat, tuser, tlast, break
+    examples = [
+        (8, 0, 1, 1, False), (8, 1, 0, 1, False), (8, 7, 0, 1, False), (8, 3, 0, 0, True),
+        (8, 5, 1, 1, True), (256, 0, 1, 0, False), (256, 0, 1, 1, True),
+        (256, 31, 0, 1, False), (256, 30, 0, 1, True), (256, 31, 0, 0, True),
+        (256, 32, 1, 0, True),
+    ]
+    for width, beat, user, last, broken in examples:
+        assert model.breaks_format(width, beat, user, last) == broken, (width, beat, user, last)
+
+    for width in range(8, 257, 8):
+        for height in (8, 10):
+            marks = make_cases.row_marks(width, height)
+            assert not model.frame_breaks_format(width, marks)
+            assert sum(last for _, last in marks) == height and marks[0][0] == 1
+            for beat in {0, 1, width // 8 - 1, len(marks) - 1, RNG.randrange(len(marks))}:
+                user, last = marks[beat]
+                flipped = list(marks)
+                flipped[beat] = (user, 1 - last)
+                assert model.format_breaks(width, flipped) == [beat], (width, beat)
+                if beat:
+                    flipped[beat] = (1, last)
+                    assert model.format_breaks(width, flipped) == [beat], (width, beat)
+
+    # Two breaks merge into one frame flag, and the width decides the row ends
+    marks = make_cases.row_marks(256, 8)
+    marks[30], marks[31] = (0, 1), (0, 0)
+    assert model.format_breaks(256, marks) == [30, 31]
+    assert model.format_breaks(8, make_cases.row_marks(16, 8)) == [0, 2, 4, 6, 8, 10, 12, 14]
+
+
+def check_format_case():
+    frames = make_cases.format_case()
+    flags = [model.frame_breaks_format(f["width"], f["marks"]) for f in frames]
+    widths = {f["width"] for f in frames}
+    assert not flags[0] and any(flags) and flags.count(False) >= 3
+    assert 8 in widths and 256 in widths and len(widths) >= 6
+
+    words = make_cases.format_words(frames[:3])
+    assert make_cases.compare_format_case(words) == []
+    first_marks = 1 + 1 + 2 * 8
+    bad = list(words)
+    bad[first_marks] ^= 1 << 3
+    assert make_cases.compare_format_case(bad)
+    bad = list(words)
+    bad[1] ^= 1 << 48
+    assert make_cases.compare_format_case(bad)
+    marks = make_cases.unpack_marks(make_cases.pack_marks(frames[15]["marks"]), len(frames[15]["marks"]))
+    assert marks == frames[15]["marks"]
+
+    path = os.path.join(make_cases.CASE_DIR, "format.hex")
+    assert os.path.exists(path), "%s missing" % path
+    assert make_cases.compare_format_case(make_cases.read_words(path)) == []
+
+
 CHECKS = [
     check_reciprocal, check_weight_table, check_largest_term_and_distance, check_sum_widths,
     check_constant_images, check_disabled_pass, check_second_reading, check_chain_words,
     check_column_beats, check_corruption_detected, check_committed_cases,
+    check_format_rule, check_format_case,
 ]
 
 
