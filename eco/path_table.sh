@@ -1,31 +1,33 @@
 #!/usr/bin/env bash
-# The twenty worst setup and hold paths of release 1.1's top and of the ECO
-# top, in both modes, from their sign-off runs. Usage: path_table.sh
-# [RELEASE_RUN ECO_RUN], by default build/signoff/nlm_top and
-# build/signoff/nlm_top_eco.
+# The twenty worst setup and hold endpoints of release 1.1's top and of the
+# ECO top in both modes, as sign-off timed them (its sta.tsv of each mode and
+# corner). Usage: path_table.sh [RELEASE_RUN ECO_RUN], by default
+# build/signoff/nlm_top and build/signoff/nlm_top_eco.
 set -euo pipefail
 
 before=${1:-build/signoff/nlm_top}
 after=${2:-build/signoff/nlm_top_eco}
-out=build/nlm_top_eco/reports/paths
-mkdir -p $out
-table=$out/table.txt
-: > $table
-for mode in func shift; do
-  for corner in slow fast; do
-    check=$([ $corner = slow ] && echo setup || echo hold)
-    PATHS_RUN=$before PATHS_SDC=constraints/nlm_top.$mode.sdc PATHS_CORNER=$corner \
-      PATHS_OUT=$out/before_${mode}_$corner.txt eco/paths.tcl > $out/before_${mode}_$corner.log 2>&1
-    PATHS_RUN=$after PATHS_SDC=build/nlm_top_eco/source/constraints/nlm_top.$mode.sdc PATHS_CORNER=$corner \
-      PATHS_OUT=$out/after_${mode}_$corner.txt eco/paths.tcl > $out/after_${mode}_$corner.log 2>&1
-    for side in before after; do
-      [ -s $out/${side}_${mode}_$corner.txt ] || { echo "path_table: no paths for $side $mode $corner" >&2; exit 1; }
-    done
-    {
-      echo "$mode, $check at $corner: release 1.1 | ECO"
-      paste -d'|' $out/before_${mode}_$corner.txt $out/after_${mode}_$corner.txt
+out=build/nlm_top_eco/reports/paths.txt
+mkdir -p "$(dirname $out)"
+
+# worst RUN MODE CORNER SIDE: slack, endpoint and startpoint, worst first
+worst() {
+  local table=$1/timing/$2/$3/sta.tsv
+  [ -s "$table" ] || { echo "path_table: missing $table" >&2; exit 1; }
+  awk -F'\t' -v side=$4 '$1 == "slack" && $2 == side { printf "%8.3f  %s <- %s\n", $5, $6, $7 }' "$table" \
+    | sort -g | head -20
+}
+
+{
+  for mode in func shift; do
+    for check in "setup slow_1p08V_125C max" "hold fast_1p32V_m40C min"; do
+      set -- $check
+      echo "$mode, $1 at $2: release 1.1 | ECO"
+      paste -d'|' <(worst "$before" $mode $2 $3) <(worst "$after" $mode $2 $3)
       echo
-    } >> $table
+    done
   done
-done
-echo "path_table: written to $table"
+} > $out.new
+[ $(grep -c '|' $out.new) -ge 80 ] || { echo "path_table: fewer than 20 endpoints in a table" >&2; exit 1; }
+mv $out.new $out
+echo "path_table: written to $out"
