@@ -53,10 +53,11 @@ eco: top-final
 clean-eco:
 	rm -rf build/nlm_top_eco
 
-# Layout pictures of the routed levels for the run records
+# Layout pictures of the routed levels for the run records, the top as
+# release 1.2's ECO
 pictures:
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/13_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
-	klayout -zz -r flow/picture.py -rd layout=build/nlm_top/13_final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_eco/final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
 
 # Floorplan and scan checks on the placed levels
 check-floorplan-tile: tile

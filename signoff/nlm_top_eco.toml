@@ -156,9 +156,9 @@ keep = ["ports", "placement", "pins", "pin_order", "outline"]
 except = ["_18571_", "_19720_", "_19721_", "_18306_"]
 reason = "release 1.2 is a functional ECO on release 1.1's routed top, which adds cells beside the logic that they join and moves no released cell, with these exceptions: _18571_, _19720_ and _19721_ fed only the D inputs of u_apb_regs.error_q and apb_prdata[3], whose logic the patch replaces, and are removed; _18306_ was resized up by the repair round and the legalizer shifted it one row to the nearest free site"
 
-# Targets of the ECO, from the patch's size: 8 registers, 80 gates and the
-# input buffer of s_axis_tlast, with room for one round of repair (buffers,
-# hold cells and diodes) of up to 60 cells. The patch joins 52 released
+# Targets of the ECO, from the patch's size: 8 registers, 80 gates and
+# three stream input buffers, with room for one round of repair (buffers,
+# hold cells and diodes) of up to 58 cells. The patch joins 52 released
 # nets, and the clock leaves, resets, scan links, the repair and the antenna
 # rounds touch a few hundred more at most. Only the resized gate named under
 # [frozen] may move.
