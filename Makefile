@@ -6,7 +6,10 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-RUN = flow/run.sh
+# The flow's ORFS synthesis runs its grouped rule for 1_2_yosys.v and .sdc
+# once per target under a parallel make, two Yosys runs in one folder, so
+# it must not join this make's job server.
+RUN = env -u MAKEFLAGS -u MFLAGS flow/run.sh
 OPENROAD = openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: all tile tile-synth tile-final tile-views top top-synth top-final flow pictures \

@@ -54,7 +54,9 @@ fi
 # Synthesis of the patched RTL, with release 1.1's settings
 if step synth $build/source.stamp eco/synth.mk flow/nlm_top/config.mk flow/nlm_top/memories.tcl \
      build/nlm_tile/nlm_tile.lef build/nlm_tile/nlm_tile_slow.lib build/nlm_tile/nlm_tile_fast.lib; then
-  orfs="make -f $FLOW_HOME/Makefile DESIGN_CONFIG=eco/synth.mk WORK_HOME=$build/synth NUM_CORES=4"
+  # ORFS runs its grouped synthesis rule once per target under a parallel
+  # make, so it must not join the caller's job server.
+  orfs="env -u MAKEFLAGS -u MFLAGS make -f $FLOW_HOME/Makefile DESIGN_CONFIG=eco/synth.mk WORK_HOME=$build/synth NUM_CORES=4"
   $orfs clean_synth > $build/logs/synth.log 2>&1
   $orfs synth >> $build/logs/synth.log 2>&1 \
     || { echo "nlm_top_eco synth: failed, see $build/logs/synth.log" >&2; exit 1; }
