@@ -267,7 +267,8 @@ report and a four-state start, and found them sound.
        Setup and hold on the ECO's own extraction are among its targets, and
        the clock tree is not frozen.
      - sign-off of the ECO top, and the table of the twenty worst setup and
-       hold paths before and after in both modes (``eco/path_table.sh``)
+       hold paths before and after in both modes (``eco/path_table.sh``),
+       record 021: +0.079 ns of setup, and the released path off the list
    * - DR14
      - With the handshake idle, ``presetn`` forces the acknowledge high at
        once, but the ``clk`` side still reads it low for two cycles. A break
@@ -280,7 +281,8 @@ report and a four-state start, and found them sound.
        ``presetn`` falls until the third ``clk`` edge after it, and the
        testbench accepts either outcome inside it.
      - the testbench's sweep of a break over every cycle around
-       ``presetn`` at its minimum length
+       ``presetn`` at its minimum length, passed on the RTL and the ECO
+       netlist (record 021)
    * - DR15
      - The crossing bound was taken from the launching clock. The released
        SDC bounds each crossing by the capturing synchronizer's clock, and
@@ -291,4 +293,5 @@ report and a four-state start, and found them sound.
      - One period of the capturing clock, clock latency ignored, on both new
        crossings.
      - sign-off's constrained, exceptions and slack checks of the ECO top,
-       and the gate-level runs of the window cases on its final netlist
+       and the gate-level runs of the window cases on its final netlist,
+       passed in record 021

@@ -14,22 +14,43 @@ filter physical design*.
 Status
 ------
 
-Both levels sign off. The release run of release 1.1 (record 020) built the
-tile and the top from a clean clone with one ``make signoff`` on the flow of
-commit 2fa9d6a, and the sign-off command gave ``SIGNOFF PASS`` at both
-levels, also with its release bars. Our own checks passed on the same
-databases: flat timing in both modes at both corners, the clock tree across
-the hierarchy, hold buffers, utilization, channels and pin pairs, TopMetal2
-spacing, antennas across the tiles' and memories' edges, scan shift and the
-four-state simulation. The hand-off views of commit 8b077a9 pass their
+The top handed off is release 1.2's: ``build/nlm_top_eco/final``, the
+format error ECO on release 1.1's routed top, beside the unchanged tile. The
+release run of release 1.2 (record 021) built the tile, release 1.1's top
+and the ECO from a clean clone with one ``make signoff`` on commit 3ff91b8,
+and the sign-off command gave ``SIGNOFF PASS`` for ``nlm_tile``, ``nlm_top``
+and ``nlm_top_eco``, also with its release bars. Our own checks passed on
+both tops' databases: flat timing in both modes at both corners, the clock
+tree across the hierarchy, hold buffers, utilization, channels and pin
+pairs, TopMetal2 spacing, antennas across the tiles' and memories' edges,
+scan shift and the four-state simulation. The hand-off views pass their
 checks. Each table below names the run record that its figures come from.
+
+Release 1.2 changes the block at its registers and nowhere else:
+
+- ``STATUS`` bit 3 ``FORMAT_ERROR`` reports an input frame whose
+  ``s_axis_tlast`` or ``s_axis_tuser`` break the row format of its
+  descriptor (*NLM filter interface*, section Format error report). A write
+  to ``STATUS`` with bit 3 set clears it and returns no error.
+  ``s_axis_tlast`` is now read.
+- Eight flops are added, all scan flops with an asynchronous reset: the
+  report and pending flops and a two-stage synchronizer of the acknowledge
+  on ``clk`` (``u_stream_in``), and a two-stage synchronizer of the report,
+  the acknowledge flop and the flag on ``pclk`` (``u_apb_regs``). The two
+  new crossings are bounded by one period of the capturing clock, like
+  release 1.1's.
+- Scan chain 1 grows by four ``clk`` flops and chain 4 by four ``pclk``
+  flops.
+- Ports, pins, outline, supply grid, the tile and every released cell's
+  place are release 1.1's, but for one gate that the ECO's repair resized
+  and moved one row (record 021).
 
 One item stays open, outside the command's verdict: six surviving mutants,
 each argued unobservable at the ports or unreachable from the top (records
 014 and 017).
 
-Hold buffers take 0.96% of the tile's cell area and 2.27% of the top's. The
-top's own logic fills 46.59% of its free rows against a target of 52%, the
+Hold buffers take 0.96% of the tile's cell area and 2.26% of the top's. The
+top's own logic fills 46.74% of its free rows against a target of 52%, the
 three channels are 9.6 um wide with all 684 pin pairs on one track, and
 TopMetal2 spacing passes. The clock-path slew check does not apply, since
 the SDC sets no ``-clock_path`` limit.
@@ -67,7 +88,7 @@ The west edge runs from the south up: ``scan_in[0]`` to ``[4]``,
 (y = 44.94 um), ``presetn``, ``pclk`` (y = 49.14 um), ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Positions are those of the
-routed top of record 020.
+routed top of record 020, which the ECO of record 021 keeps.
 
 Supply grid
 -----------
@@ -116,21 +137,21 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.515 / 2.239 / 1.534 ns         0.102 ns       record 020
-``pclk``   20 ns     40 ns     0.803 / 0.511 / 0.347 ns         0.022 ns       record 020
+``clk``    7.518 ns  40 ns     3.516 / 2.239 / 1.534 ns         0.101 ns       record 021
+``pclk``   20 ns     40 ns     0.806 / 0.513 / 0.348 ns         0.022 ns       record 021
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the database of record 020 measured ``clk`` from the
+our flat clock check on the ECO database of record 021 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
 ======  =================  =================  =================  =========  ==========
 corner  top's registers    tiles' registers   memories           insertion  skew
 ======  =================  =================  =================  =========  ==========
-slow    3.241 to 3.798 ns  3.461 to 3.787 ns  2.625 to 3.021 ns  3.798 ns   0.557 ns
-fast    1.401 to 1.679 ns  1.538 to 1.676 ns  1.153 to 1.353 ns  1.679 ns   0.278 ns
+slow    3.242 to 3.798 ns  3.456 to 3.787 ns  2.625 to 3.021 ns  3.798 ns   0.557 ns
+fast    1.401 to 1.679 ns  1.536 to 1.676 ns  1.153 to 1.354 ns  1.679 ns   0.278 ns
 ======  =================  =================  =================  =========  ==========
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew. The memories are
@@ -142,8 +163,8 @@ physical design*, section Clocks).
 
 Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.532 /
 0.976 / 0.666 ns at slow / typ / fast, and their arrivals spread over
-0.265 ns at most (records 019 and 020, the same tile). The tile's Liberty
-views of record 020, timed with the slew of the top's tile clock buffers at
+0.265 ns at most (records 019 to 021, the same tile). The tile's Liberty
+views of record 021, timed with the slew of the top's tile clock buffers at
 ``clk``, carry these clock tree paths on ``clk`` (rise / fall):
 
 ======  ===================  ===================
@@ -212,13 +233,14 @@ each) and ends with a segment of the top's own flops.
 chain  clock     route                                               flops
 =====  ========  ==================================================  ======
 0      ``clk``   ``scan_in[0]``, four tiles, top, ``scan_out[0]``    4,849
-1      ``clk``   ``scan_in[1]``, four tiles, top, ``scan_out[1]``    4,850
+1      ``clk``   ``scan_in[1]``, four tiles, top, ``scan_out[1]``    4,854
 2      ``clk``   ``scan_in[2]``, four tiles, top, ``scan_out[2]``    4,849
 3      ``clk``   ``scan_in[3]``, four tiles, top, ``scan_out[3]``    4,854
-4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                99
+4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                103
 =====  ========  ==================================================  ======
 
-Our scan shift check on the routed top of record 020 passed on all five chains.
+Our scan shift check on the ECO top of record 021 passed on all five chains.
+Release 1.1's top has 4,850 flops on chain 1 and 99 on chain 4.
 
 Port budgets
 ------------
@@ -247,7 +269,7 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of record 020:
+routed and extracted databases of record 021, the top's from the ECO:
 
 =========  ==================================================  =============
 level      view                                                corner, mode
@@ -302,8 +324,9 @@ because the top passes ``rst_n`` from its port to the tiles through the
 reset bypass and times it with ``set_max_delay -ignore_clock_latency``. Used
 any other way that arc is pessimistic by the tile's insertion delay.
 
-The same command checks the views (record 020). The tile's LEF pins match its
-GDS (472 pins, 662 rectangles, signal pins on the tracks). The top, timed with
+The same command checks the views, on the ECO top (record 021). The tile's
+LEF pins match its GDS (472 pins, 662 rectangles, signal pins on the
+tracks). The top, timed with
 the tile's Liberty views of each corner and mode, is compared with flat timing
 on the tile's netlist and SPEF under every instance, at all 1,680 tile pins
 (setup at slow, hold at fast). The limit is 0.05 ns of optimism at any pin.
@@ -315,10 +338,10 @@ the 0.25 ns at which the view is timed), and optimistic by 0.015 ns at most:
 mode    corner  check  Liberty less flat (ns)    worst pin slack, Liberty /
                                                  flat (ns)
 ======  ======  =====  ========================  ===========================
-func    slow    setup  -0.308 to -0.001          2.542 / 2.808
-func    fast    hold   -0.049 to +0.015          0.120 / 0.137
-shift   slow    setup  -0.308 to -0.001          27.947 / 27.985
-shift   fast    hold   -0.049 to +0.015          0.120 / 0.137
+func    slow    setup  -0.308 to -0.001          2.544 / 2.810
+func    fast    hold   -0.049 to +0.015          0.124 / 0.141
+shift   slow    setup  -0.308 to -0.001          27.936 / 27.974
+shift   fast    hold   -0.049 to +0.015          0.124 / 0.141
 ======  ======  =====  ========================  ===========================
 
 In shift mode ``rst_n`` is left out of hold at both views, since the top's
@@ -328,19 +351,22 @@ Figures
 -------
 
 Timing on extracted parasitics, worst slack in ns, all from the release run
-of record 020 (flow of commit 2fa9d6a):
+of record 021 (commit 3ff91b8). The top column is the ECO top, and release
+1.1's top is in that record:
 
 ==================  ==========  ==========  ==========
 figure              tile        top         flat
 ==================  ==========  ==========  ==========
-setup, func, slow   +0.076      +0.009      +0.009
-hold, func, fast    +0.047      +0.052      +0.052
-setup, shift, slow  +0.119      +26.559     +26.569
-hold, shift, fast   +0.048      +0.052      +0.052
+setup, func, slow   +0.076      +0.079      +0.153
+hold, func, fast    +0.047      +0.055      +0.055
+setup, shift, slow  +0.119      +26.589     +26.590
+hold, shift, fast   +0.048      +0.055      +0.055
 ==================  ==========  ==========  ==========
 
 The top column times the tiles by their Liberty views, and the flat column by
-their netlists.
+their netlists. On the worst path, ``s_axis_tvalid`` to a clock gate of the
+frame table, the flat check counts the input budget from a later reference
+register than sign-off does, so it reads 0.074 ns more.
 
 Power at the workload (the bench's ``workload`` test, 587.8 us in ``func``) is
 an estimate, because it is taken at the typical corner only. The activity
@@ -350,11 +376,11 @@ counts with the figure of the tile's own run.
 ==========================================  =========  ==========
 part                                        power      run
 ==========================================  =========  ==========
-four tiles, 44.33 mW each                   177.33 mW  record 020
-seven memories                              5.51 mW    record 020
-top's own cells (clock 13.32, registers     30.32 mW   record 020
-12.31, logic 4.68 mW)
-block                                       213.16 mW  record 020
+four tiles, 44.33 mW each                   177.33 mW  record 021
+seven memories                              5.51 mW    record 021
+top's own cells (clock 13.34, registers     30.37 mW   record 021
+12.35, logic 4.69 mW)
+block                                       213.21 mW  record 021
 ==========================================  =========  ==========
 
 Static IR drop is an estimate too, at 1.2 V with that typical power and with
@@ -366,8 +392,8 @@ is 1.5%.
 =========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
 =========================  ================  ================  ==========
-tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 020
-top, its TopMetal2 straps  0.135% (1.61 mV)  0.133% (1.60 mV)  record 020
+tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 021
+top, its TopMetal2 straps  0.135% (1.61 mV)  0.133% (1.60 mV)  record 021
 sum                        0.195% (2.33 mV)  0.187% (2.24 mV)
 =========================  ================  ================  ==========
 
@@ -385,5 +411,5 @@ are not checked or not yet measured:
   timing across the hierarchy
 * metal density, which neither level's DRC run checks
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 020)
+  record 021)
 * antennas of nets that the chip adds to the block's pins

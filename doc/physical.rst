@@ -684,12 +684,16 @@ the fan-in cones of the new registers and of the two registers whose logic
 changes (``u_apb_regs.error_q`` and ``apb_prdata[3]``), back to released
 registers, ports and reset nets. Synthesis buffers are left out, and
 ``s_axis_tready`` is joined where the database drives its port buffer rather
-than copied. The patch is 8 registers and 80 gates, plus an input buffer for
-``s_axis_tlast``, which release 1.1 left unread. The three released gates
-that fed only the two changed registers are removed.
+than copied. The patch is 8 registers and 80 gates. The three released
+gates that fed only the two changed registers are removed.
 
 ``eco/eco.tcl`` then works on the database as follows:
 
+- The stream inputs that the patch reads (``s_axis_tlast``, which release
+  1.1 left unread, ``s_axis_tuser`` and ``s_axis_tvalid``) get an input
+  buffer of their own beside the pin, so that the released input buffers
+  keep their loads and their paths within the 3.4 ns budget keep their
+  slack. The APB inputs, with 10 ns to spare, join their released buffers.
 - New registers start at the centre of their module's registers, and each
   gate at the mean of the pins that it joins. Only the new cells are
   legalized, with every released cell locked.
@@ -748,7 +752,9 @@ full, and the top with +0.194 ns and +0.050 ns, skew 0.509 ns and insertion
 3.924 ns across the hierarchy at slow. In release 1.1 (record 020) the top
 also buffers every net that drove a tile input above the views' 0.25 ns and
 carries the memory-input diodes, and signs off with +0.009 ns of setup and
-+0.052 ns of hold, skew 0.557 ns and insertion 3.798 ns.
++0.052 ns of hold, skew 0.557 ns and insertion 3.798 ns. Release 1.2's ECO
+top (record 021) signs off with +0.079 ns of setup and +0.055 ns of hold,
+with the same skew and insertion.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail

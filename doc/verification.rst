@@ -273,6 +273,13 @@ leaves the flag set, and from about 65 ns it ends at 0. Breaks from 30
 lost, and from the third edge on they are reported. ``rst_n`` lost the
 break in one of 48 steps, when it fell 0.4 cycles after the beat.
 
+In the release run of record 021 the sign-off command ran this bench on the
+patched RTL (16 of 16 items), on the ECO netlist at gate level (24 of 24,
+the window tests included), and for coverage (lines 99.77%, branches
+99.18%) and mutants (100% and 85% of control). The survivors are release
+1.1's three at the top. Of the two mutants drawn in the new logic, one was
+caught and one, a synchronizer stage never reset, proved equivalent.
+
 Unit benches
 ------------
 
@@ -547,7 +554,9 @@ Both levels pass every check of the sign-off command, first in the run that
 recorded the figures and then with the release bars (record 020). The tile
 reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top +0.009 ns
 and +0.052 ns, with no antenna net, DRC marker or electrical miss at either
-level. Every one of our checks passes.
+level. Every one of our checks passes. Release 1.2's ECO top passes every
+check of the command too (record 021), with +0.079 ns of setup and +0.055 ns
+of hold, and every one of our checks on its database.
 
 Not verified
 ------------

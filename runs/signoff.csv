@@ -28,3 +28,18 @@ nlm_top,setup_slack_ns,0.008835
 nlm_top,synth_cells,15208
 nlm_top,timed_endpoints,15702
 nlm_top,wire_length_um,1.52126e+06
+nlm_top_eco,bench_cycles,12092
+nlm_top_eco,bench_mpixels_per_s,29.56
+nlm_top_eco,cell_area_um2,391468
+nlm_top_eco,core_area_um2,5.04434e+06
+nlm_top_eco,die_area_um2,5.1295e+06
+nlm_top_eco,excepted_endpoints,1194
+nlm_top_eco,exceptions,18
+nlm_top_eco,hold_slack_ns,0.054654
+nlm_top_eco,max_delays_ns,67.518
+nlm_top_eco,period_ns,7.518
+nlm_top_eco,power_mw,213.206
+nlm_top_eco,setup_slack_ns,0.0794
+nlm_top_eco,synth_cells,15296
+nlm_top_eco,timed_endpoints,15750
+nlm_top_eco,wire_length_um,1.52995e+06
