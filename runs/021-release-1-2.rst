@@ -223,12 +223,36 @@ the figure of record.
 Release bars and hand-off
 -------------------------
 
-``make release`` started at 09:18 on the same databases, followed by
-``make handoff``.
+``make release`` ran the release bars on the same databases from 09:18 to
+09:36 and returned 0. Each figure matched the record that ``make signoff``
+had written::
+
+  SIGNOFF PASS nlm_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS nlm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF PASS nlm_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+``make handoff`` then wrote the tile's views and the ECO top's
+(``eco/handoff.sh`` replaces release 1.1's top views with the ECO's GDS,
+netlist, SPEF and SDC) and returned 0 at 09:41. Both checks passed on them::
+
+  lef_pins: PASS: nlm_tile: 472 LEF pins, 662 rectangles against nlm_tile.gds, signal pins on the DEF's tracks
+  func slow setup: 1680 pins, Liberty less flat from -0.308 to -0.001 ns, worst pin slack Liberty 2.544, flat 2.810 ns
+  func fast hold: 1680 pins, Liberty less flat from -0.049 to +0.015 ns, worst pin slack Liberty 0.124, flat 0.141 ns
+  shift slow setup: 1680 pins, Liberty less flat from -0.308 to -0.001 ns, worst pin slack Liberty 27.936, flat 27.974 ns
+  shift fast hold: 1676 pins, Liberty less flat from -0.049 to +0.015 ns, worst pin slack Liberty 0.124, flat 0.141 ns
+  liberty_timing: PASS: Liberty against flat slack at the tile pins in func, shift at slow, fast
+
+The hand-off's SDC of the ECO top carries the two new crossings' bounds. A
+trial of ``make handoff`` on the same databases in the first run's clone
+gave the same figures.
 
 Not checked
 -----------
 
-The ECO was not rerun with a second thread count. The stricter antenna deck
-ran on the ECO top's merged GDS, as on release 1.1's. The lock check ran in
-CI's clone, not in the release clone.
+* The lock check was not applicable in the release clone, which stood in a
+  cache folder with no locked limits beside it. CI's clone compares them.
+* Sign-off counts 105 added cells where the ECO's own count is 108. Which
+  three cells sign-off leaves out was not traced.
+* The ECO ran at one thread count only (4, detailed route 8).
+* Whether the synthesis of records 019 and 020 also ran twice side by side
+  was not checked. Their netlists are the ones that this run rebuilt.
