@@ -20,32 +20,25 @@
     "sync": false
   },
   "bench": {
-    "top": "nlm_top_tb",
+    "top": "nlm_tile_tb",
     "files": [
-      "rtl/common/sram_256x32.sv",
-      "rtl/top/*.sv",
-      "tb/nlm_top_tb.sv"
+      "tb/nlm_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=basic +seed=1",
-      "+test=blocks +seed=2",
-      "+test=wide +seed=3",
-      "+test=pass2_off +seed=4",
-      "+test=black +seed=5",
-      "+test=flat +seed=6",
-      "+test=stalls +seed=7",
-      "+test=frames +seed=8",
-      "+test=resets +seed=9",
-      "+test=apb",
-      "+test=input +seed=10"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=blocks +tile_id=0 +seed=1",
+      "+test=blocks +tile_id=1 +seed=2",
+      "+test=blocks +tile_id=2 +seed=3",
+      "+test=blocks +tile_id=3 +seed=4",
+      "+test=first +seed=5",
+      "+test=resets +seed=6",
+      "+test=clock_stop +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nlm_model.py",

@@ -38,6 +38,15 @@ TILE_FORMAT = """\
 //             nine per tile for pixels p = 0 to 8, each in [47:0]
 // Chain word: [47:25] weighted sum, [24:10] weight sum, [9:0] largest weight."""
 
+TILE_LIMITS_FORMAT = """\
+// One 64-bit word per line. Word 0 is the number of blocks.
+//   4 words: the largest chain_in_data that tile_id 0, 1, 2, 3 can receive,
+//            the sums of the 6 * tile_id lanes west of it at their largest
+//   then each block in 87 words: the 51 words of the tile block format, then
+//            36 words of chain_out_data, nine per tile_id for p = 0 to 8,
+//            with that tile's largest chain_in_data added
+// Chain word: [47:25] weighted sum, [24:10] weight sum, [9:0] largest weight."""
+
 
 # Speckle images
 
@@ -443,6 +452,87 @@ def compare_tile_blocks(words):
     return problems
 
 
+# Tile bench blocks
+
+def shift_sweep():
+    """Three image windows at every shift, short, middle and long distances."""
+    workload = ultrasound(114, 64, 32, regions=4)
+    first_pass = model.filter_pass(workload, 64, 32, 4, 1)
+    windows = [model.window(first_pass, 64, 32, 30, 6),
+               model.window(workload, 64, 32, 20, 12),
+               model.window(black_and_saturated(113, 32, 12), 32, 12, 14, 4)]
+    return [(window7x7, shift) for window7x7 in windows for shift in range(16)]
+
+
+def workload_blocks():
+    """Pass one and pass two blocks of the workload frame in turn, as the top issues them.
+
+    Pass one takes block rows 4 and 5 of the image at shift 4, and pass two
+    block rows 1 and 2 of pass one's output at shift 5, about the lead that
+    pass one keeps in steady state.
+    """
+    image = ultrasound(114, 64, 32, regions=4)
+    first_pass = model.filter_pass(image, 64, 32, 4, 1)
+    blocks = []
+    for row in range(2):
+        for cx in range(0, 64, 2):
+            blocks.append((model.window(image, 64, 32, cx, 2 * (4 + row)), 4))
+            blocks.append((model.window(first_pass, 64, 32, cx, 2 * (1 + row)), 5))
+    return blocks
+
+
+def largest_chain_inputs():
+    """The largest chain word that reaches each tile_id, the sums of the 6 * tile_id lanes west of it."""
+    words = []
+    for tile_id in range(model.TILES):
+        lanes = model.LANES_PER_TILE * tile_id
+        words.append(model.pack_chain_word(lanes * 1023 * 255, lanes * 1023,
+                                           1023 if lanes else 0))
+    return words
+
+
+def limit_blocks():
+    white = [[255] * 7 for _ in range(7)]
+    image = ultrasound(114, 64, 32, regions=4)
+    return [(white, 0), (white, 13), (model.window(image, 64, 32, 20, 12), 4)]
+
+
+def limit_words(blocks):
+    west = largest_chain_inputs()
+    words = [len(blocks)] + west
+    for window7x7, shift in blocks:
+        words += tile_words([(window7x7, shift)])[1:]
+        for tile_id in range(model.TILES):
+            words += [model.combine_chain_words(west[tile_id], own)
+                      for own in model.block_chain_words(window7x7, shift, tile_id)]
+    return words
+
+
+def compare_limit_blocks(words):
+    problems = []
+    west = largest_chain_inputs()
+    if words[1:5] != west:
+        problems.append("largest chain inputs differ from the specification's sums")
+    position = 5
+    for number in range(words[0]):
+        block = words[position:position + 51]
+        stored = words[position + 51:position + 87]
+        position += 87
+        problems += ["block %d: %s" % (number, p) for p in compare_tile_blocks([1] + block)]
+        beats = [block[1 + 2 * c] | (block[2 + 2 * c] << 64) for c in range(7)]
+        window7x7 = model.window_from_beats(beats)
+        want = [model.combine_chain_words(west[t], own) for t in range(model.TILES)
+                for own in model.block_chain_words(window7x7, block[0], t)]
+        for index, (got, good) in enumerate(zip(stored, want)):
+            if got != good:
+                problems.append("block %d tile %d pixel %d with the largest input: "
+                                "file %012x, model %012x"
+                                % (number, index // 9, index % 9, got, good))
+    if position != len(words):
+        problems.append("%d words after the last block" % (len(words) - position))
+    return problems
+
+
 # Files
 
 def format_file(comments, words):
@@ -475,6 +565,20 @@ def generate():
     words = tile_words(tile_blocks())
     comments = TILE_FORMAT.splitlines() + ["// %d blocks, %d words" % (words[0], len(words))]
     files["tile_blocks.hex"] = format_file(comments, words)
+    for name, blocks, about in [
+            ("tile_bench_shifts.hex", shift_sweep(),
+             "three image windows, each at shifts 0 to 15"),
+            ("tile_bench_workload.hex", workload_blocks(),
+             "the 64x32 workload frame, pass one at shift 4 and pass two at shift 5 in turn")]:
+        words = tile_words(blocks)
+        comments = TILE_FORMAT.splitlines() + [
+            "// %s" % about, "// %d blocks, %d words" % (words[0], len(words))]
+        files[name] = format_file(comments, words)
+    words = limit_words(limit_blocks())
+    comments = TILE_LIMITS_FORMAT.splitlines() + [
+        "// white window at shifts 0 and 13, one workload window at shift 4",
+        "// %d blocks, %d words" % (words[0], len(words))]
+    files["tile_bench_limits.hex"] = format_file(comments, words)
     return files
 
 
@@ -503,6 +607,9 @@ def main():
             continue
         words = read_words(path)
         compare = {"tile_blocks.hex": compare_tile_blocks,
+                   "tile_bench_shifts.hex": compare_tile_blocks,
+                   "tile_bench_workload.hex": compare_tile_blocks,
+                   "tile_bench_limits.hex": compare_limit_blocks,
                    "format.hex": compare_format_case}.get(name, compare_case)
         problems = compare(words)
         with open(path) as handle:

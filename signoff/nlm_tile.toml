@@ -14,10 +14,6 @@ sdc = ["constraints/nlm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/nlm_tile.shift.sdc"]
 
-# The top's bench drives the tile, so the top's memories need their models here
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
