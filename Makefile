@@ -56,11 +56,20 @@ eco: top-final
 clean-eco:
 	rm -rf build/nlm_top_eco
 
+# Release 1.3: spare cells on release 1.2's routed top. spares/run.sh opens
+# build/nlm_top_eco/final.odb, which stays release 1.2's.
+.PHONY: spares clean-spares
+spares: eco
+	spares/run.sh final
+
+clean-spares:
+	rm -rf build/nlm_top_spares
+
 # Layout pictures of the routed levels for the run records, the top as
-# release 1.2's ECO
+# release 1.3's top with spares
 pictures:
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/13_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
-	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_eco/final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_spares/final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
 
 # Floorplan and scan checks on the placed levels
 check-floorplan-tile: tile
@@ -91,26 +100,45 @@ clean-top:
 ci:
 	scripts/ci.sh
 
-# Full sign-off: every level from a clean build to GDS, the sign-off command,
-# then the project's own checks across the hierarchy. Every step runs, and
-# the target fails if any of them did. The tile's sign-off runs beside the
-# top's flow, which needs only the tile's views, and the top's beside the
-# tile's when that takes longer: up to 15 jobs. The runs write their figures
-# to runs/signoff.csv, which the release run then compares with.
-.PHONY: signoff signoff-run signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco release
+# Full sign-off: every level from a clean build to GDS, the ECOs included,
+# the sign-off command on the tile and the top with spares, then the
+# project's own checks across the hierarchy. Every step runs, and the target
+# fails if any of them did. The tile's sign-off (7 jobs) runs beside the
+# top's flow and ECOs (up to 8 threads), and release 1.2's timing (4 jobs),
+# which the path table compares with, beside the spares' route and sign-off
+# (8), so that at most 15 threads run. The runs write their figures to
+# runs/signoff.csv, which the release run then compares with.
+.PHONY: signoff signoff-run signoff-tile signoff-top signoff-eco signoff-spares signoff-eco-timing \
+        signoff-checks signoff-checks-eco signoff-checks-spares signoff-release-1.1 signoff-release-1.2 release
 SIGNOFF_ARGS ?= --record
 
-signoff: clean-tile clean-top clean-eco
+signoff: clean-tile clean-top clean-eco clean-spares
 	$(MAKE) signoff-run
 
 signoff-run:
 	status=0; \
-	$(MAKE) -k -j3 signoff-tile signoff-top signoff-eco || status=1; \
-	$(MAKE) -k -j2 signoff-checks signoff-checks-eco || status=1; \
+	$(MAKE) -k -j3 signoff-tile signoff-spares signoff-eco-timing || status=1; \
+	$(MAKE) -k signoff-checks-spares || status=1; \
 	exit $$status
 
 signoff-tile: tile-views
 	signoff run signoff/nlm_tile.toml -j 7 $(SIGNOFF_ARGS) --out build/signoff/nlm_tile
+
+signoff-spares: spares
+	signoff run signoff/nlm_top_spares.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top_spares
+
+signoff-eco-timing: eco
+	signoff run signoff/nlm_top_eco.toml --only slack -j 4 --out build/signoff/nlm_top_eco
+
+# Earlier releases' tops, each with its own checks, as recorded in their
+# releases
+signoff-release-1.1:
+	$(MAKE) -k signoff-tile signoff-top
+	$(MAKE) -k signoff-checks
+
+signoff-release-1.2:
+	$(MAKE) -k signoff-tile signoff-eco
+	$(MAKE) -k signoff-checks-eco
 
 signoff-top: top-final
 	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
@@ -154,12 +182,36 @@ signoff-checks-eco:
 	eco/path_table.sh build/signoff/nlm_top build/signoff/nlm_top_eco || status=1; \
 	exit $$status
 
-# The release bars at both levels on the databases of make signoff, in
-# folders of their own. The command compares each figure with the record
-# that make signoff wrote, and will not record in the same run.
-.PHONY: release-tile release-top release-eco
+# The same checks on release 1.3's top with spares, with the patched
+# constraints and RTL of release 1.2, the utilization with and without the
+# spares, the floorplan and scan targets, then the path table against
+# release 1.2 and the checksums of releases 1.1 and 1.2.
+SPARES = build/nlm_top_spares
+SPARES_FLAT = --signoff build/signoff --top nlm_top_spares --constraints $(ECO)/source/constraints
+signoff-checks-spares:
+	status=0; \
+	scripts/scan_shift/run.sh nlm_top_spares || status=1; \
+	LEVEL=nlm_top_spares $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	HIER_FOLDER=build/hier/spares_flat_timing scripts/hier/flat_timing.tcl $(SPARES_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/spares_clock_tree scripts/hier/clock_tree.tcl $(SPARES_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/spares_clock_slew scripts/hier/clock_slew.tcl $(SPARES_FLAT) || status=1; \
+	HIER_FOLDER=build/hier/spares_hold_buffers scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(SPARES)/final.odb || status=1; \
+	HIER_FOLDER=build/hier/spares_utilization scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(SPARES)/final.odb --spares $(SPARES)/spares.txt || status=1; \
+	HIER_FOLDER=build/hier/spares_channels scripts/hier/channels.tcl --nlm_top $(SPARES)/final.odb || status=1; \
+	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds $(SPARES)/final.gds || status=1; \
+	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds $(SPARES)/final.gds --odb $(SPARES)/final.odb --report build/hier/spares_antenna_strict/report.txt || status=1; \
+	scripts/four_state/run.sh --rtl $(ECO)/source/rtl --tile build/nlm_tile/13_final.v nlm_top rtl $(SPARES)/final.v || status=1; \
+	eco/path_table.sh build/signoff/nlm_top_eco build/signoff/nlm_top_spares $(SPARES)/reports/paths.txt "release 1.2" "with spares" || status=1; \
+	scripts/release_sums.sh || status=1; \
+	exit $$status
+
+# The release bars on the tile and the top with spares, on the databases of
+# make signoff, in folders of their own (7 and 8 jobs). The command compares
+# each figure with the record that make signoff wrote, and will not record in
+# the same run. Earlier releases' bars have targets of their own.
+.PHONY: release-tile release-top release-eco release-spares
 release:
-	$(MAKE) -k -j3 release-tile release-top release-eco
+	$(MAKE) -k -j2 release-tile release-spares
 
 release-tile:
 	signoff run signoff/nlm_tile.toml -j 7 --release --out build/release/nlm_tile
@@ -169,6 +221,9 @@ release-top:
 
 release-eco:
 	signoff run signoff/nlm_top_eco.toml -j 8 --release --out build/release/nlm_top_eco
+
+release-spares:
+	signoff run signoff/nlm_top_spares.toml -j 8 --release --out build/release/nlm_top_spares
 
 # Hand-off views for chip integration and their checks
 # The views are written from each level's final database and never rebuild
@@ -186,7 +241,7 @@ handoff: handoff-views
 handoff-views:
 	$(if $(HANDOFF_MISSING),$(error missing $(HANDOFF_MISSING): run the flow through $(HANDOFF_STAGE) first))
 	HANDOFF_STAGE=$(HANDOFF_STAGE) flow/handoff/run.sh
-	eco/handoff.sh
+	HANDOFF_TOP=build/nlm_top_spares eco/handoff.sh
 
 # Both checks run even when the first one fails.
 handoff-checks:

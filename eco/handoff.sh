@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Hand-off views of release 1.2's ECO top, which replace release 1.1's top
-# beside the unchanged tile views. The release's own hand-off scripts are run
-# unchanged, from a folder in which build/nlm_top/final and constraints/ are
-# the ECO's database and the patched constraints.
+# Hand-off views of an ECO top (release 1.2's, or release 1.3's with spares
+# in HANDOFF_TOP), which replace release 1.1's top beside the unchanged tile
+# views. The release's own hand-off scripts are run unchanged, from a folder
+# in which build/nlm_top/final and constraints/ are the ECO's database and
+# the patched constraints.
 set -euo pipefail
 
 root=$(pwd)
-eco=build/nlm_top_eco
+eco=${HANDOFF_TOP:-build/nlm_top_eco}
+source=build/nlm_top_eco/source
 out=build/handoff/nlm_top
 work=build/handoff_work/eco
 logs=build/handoff_work/logs
@@ -14,7 +16,7 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 for ext in odb v gds def; do
-  [ -f $eco/final.$ext ] || { echo "handoff: $eco/final.$ext is missing, run make eco first" >&2; exit 1; }
+  [ -f $eco/final.$ext ] || { echo "handoff: $eco/final.$ext is missing, build it first" >&2; exit 1; }
 done
 [ -f build/handoff/nlm_tile/nlm_tile_slow.lib ] || { echo "handoff: the tile's views are missing" >&2; exit 1; }
 
@@ -24,8 +26,8 @@ mkdir -p $work/build/nlm_top $work/build/nlm_top_eco $logs
 for ext in odb v gds def; do
   ln -s $root/$eco/final.$ext $work/build/nlm_top/final.$ext
 done
-ln -s $root/$eco/source $work/build/nlm_top_eco/source
-ln -s $root/$eco/source/constraints $work/constraints
+ln -s $root/$source $work/build/nlm_top_eco/source
+ln -s $root/$source/constraints $work/constraints
 ln -s $root/build/handoff $work/build/handoff
 ln -s $root/build/handoff_work $work/build/handoff_work
 ln -s $root/flow $work/flow
@@ -49,12 +51,19 @@ run eco_top_sdc_func flow/handoff/sdc.tcl LEVEL=nlm_top HANDOFF_STAGE=final HAND
 run eco_top_sdc_shift flow/handoff/sdc.tcl LEVEL=nlm_top HANDOFF_STAGE=final HANDOFF_MODE=shift
 cp $eco/final.gds $out/nlm_top.gds
 cp $eco/final.v $out/nlm_top.v
+if [ -f $eco/spares.txt ]; then
+  cp $eco/spares.txt $out/nlm_top.spares.txt
+fi
 
 # Manifest
 manifest=build/handoff/manifest.txt
 {
   grep -v '^nlm_top/' $manifest | sed '/^$/,$d'
-  echo "The top is release 1.2's: the format error ECO on release 1.1's routed top ($eco/final)."
+  if [ -f $eco/spares.txt ]; then
+    echo "The top is release 1.3's: spare cells on release 1.2's routed top ($eco/final), spare list in nlm_top/nlm_top.spares.txt."
+  else
+    echo "The top is release 1.2's: the format error ECO on release 1.1's routed top ($eco/final)."
+  fi
   echo
   for file in build/handoff/nlm_tile/* $out/*; do
     printf '%-32s %10d  %s\n' "${file#build/handoff/}" "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-16)"

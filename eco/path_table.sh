@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# The twenty worst setup and hold endpoints of release 1.1's top and of the
-# ECO top in both modes, as sign-off timed them (its sta.tsv of each mode and
-# corner). Usage: path_table.sh [RELEASE_RUN ECO_RUN], by default
-# build/signoff/nlm_top and build/signoff/nlm_top_eco.
+# The twenty worst setup and hold endpoints of two tops in both modes, as
+# sign-off timed them (its sta.tsv of each mode and corner).
+# Usage: path_table.sh [BEFORE_RUN AFTER_RUN OUT BEFORE_LABEL AFTER_LABEL], by
+# default release 1.1's top and release 1.2's ECO top.
 set -euo pipefail
 
 before=${1:-build/signoff/nlm_top}
 after=${2:-build/signoff/nlm_top_eco}
-out=build/nlm_top_eco/reports/paths.txt
+out=${3:-build/nlm_top_eco/reports/paths.txt}
+before_label=${4:-release 1.1}
+after_label=${5:-ECO}
 mkdir -p "$(dirname $out)"
 
 # worst RUN MODE CORNER SIDE: slack, endpoint and startpoint, worst first
@@ -22,7 +24,7 @@ worst() {
   for mode in func shift; do
     for check in "setup slow_1p08V_125C max" "hold fast_1p32V_m40C min"; do
       set -- $check
-      echo "$mode, $1 at $2: release 1.1 | ECO"
+      echo "$mode, $1 at $2: $before_label | $after_label"
       paste -d'|' <(worst "$before" $mode $2 $3) <(worst "$after" $mode $2 $3)
       echo
     done

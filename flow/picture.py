@@ -1,9 +1,10 @@
 # Layout picture for the run records, in KLayout batch mode:
-#   klayout -zz -r flow/picture.py -rd layout=GDS_OR_DEF [-rd tech=LYT] [-rd width=PX] [-rd routed=1] -rd out=PNG
+#   klayout -zz -r flow/picture.py -rd layout=GDS_OR_DEF [-rd tech=LYT] [-rd width=PX] [-rd routed=1] [-rd spares=1] -rd out=PNG
 import pya
 
 width = int(globals().get("width", 1400))
 routed = globals().get("routed", "0") == "1"
+show_spares = globals().get("spares", "0") == "1"
 
 # Source layout
 options = pya.LoadLayoutOptions()
@@ -44,6 +45,7 @@ logic = pya.Region()
 filler = pya.Region()
 blocks = []
 memories = []
+spares = {}
 for instance in top.each_inst():
     master = instance.cell
     name = master.name
@@ -61,6 +63,9 @@ for instance in top.each_inst():
         if box.empty():
             box = master.bbox()
         master_boxes[master.cell_index()] = box
+    path = instance.property(1) or ""
+    if show_spares and path.startswith("spare_c"):
+        spares.setdefault(path.split("_")[1], []).append(box.transformed(instance.cell_inst.trans))
     if name.startswith(("sg13g2_fill_", "sg13g2_decap_")):
         filler.insert(box.transformed(instance.cell_inst.trans))
     else:
@@ -128,12 +133,20 @@ if memories:
 for (name, region), colour, pattern in zip(signals.items(), (0x2f62d0, 0xd03a30, 0x1f9a8a, 0x9a3fb5), ("vertical", "horizontal", "vertical-shifted", "horizontal-shifted")):
     add_layer(region, colour, colour, pattern=pattern, line=0, text=f"{name} signal")
 add_layer(straps, 0x64529a, 0x64529a, pattern="checker", line=0, text="supply grid")
+# Spare cells are drawn 4 um larger than they are, so that a cluster shows
+# at the picture's scale.
+if show_spares:
+    cells = pya.Region([box for boxes in spares.values() for box in boxes])
+    add_layer(cells.sized(4 * um), 0xe0201b, 0x8a0f0c, text="spare cells")
 add_layer(pya.Region(die), 0xffffff, 0x000000, pattern="hollow", line=2)
 
 for instance in blocks:
     add_label(instance.property(1) or instance.cell.name, instance.bbox())
 for instance in memories:
     add_label(memory_label(instance), instance.bbox())
+for cluster, boxes in spares.items():
+    centre = pya.Region(boxes).bbox().center()
+    add_label(cluster, pya.Box(centre, centre).moved(0, 12 * um))
 
 # Legend below the die, wrapped to the picture width
 # KLayout's default font is a fixed-width bitmap font: 9 px per character

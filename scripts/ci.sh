@@ -25,6 +25,42 @@ step() {
   fi
 }
 
+# Steps that run side by side: each writes its status beside its log, and
+# collect reports them in the order that they were started.
+background=()
+started_at=()
+
+start() {
+  local name=$1
+  shift
+  rm -f build/ci/$name.status
+  ( "$@" > build/ci/$name.log 2>&1; echo $? > build/ci/$name.status ) &
+  background+=("$name:$!")
+  started_at+=("$SECONDS")
+}
+
+collect() {
+  local index=0 entry name pid
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    pid=${entry##*:}
+    wait "$pid"
+    local log=build/ci/$name.log took=$((SECONDS - ${started_at[$index]}))
+    if [ "$(cat build/ci/$name.status 2>/dev/null)" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name (done within $took s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name (done within $took s), last lines of $log:"
+      tail -n 15 "$log" | sed 's/^/      /'
+    fi
+    index=$((index + 1))
+  done
+  background=()
+  started_at=()
+}
+
 # Sign-off verdicts other than PASS, OPEN or PARTIAL fail the step
 verdict() {
   local log=$1
@@ -43,17 +79,20 @@ step cases python3 model/make_cases.py --check
 step tile-unit bash tb/unit/run_tile.sh
 step cfg-unit bash tb/unit/run_cfg.sh
 
-# Sign-off: lock, design, bench, coverage and mutants at both levels
-step signoff-top verdict build/ci/signoff-top.out \
-  signoff run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/nlm_top
-step signoff-tile verdict build/ci/signoff-tile.out \
-  signoff run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/nlm_tile
-
-# Release 1.2: the patched copy of the sources and the ECO configuration's
-# function checks
+# Sign-off function checks, once for each RTL and bench: the tile with its
+# own bench, release 1.1's top, and release 1.2's patched top, which the top
+# with spares shares (its lock and design are checked on their own). They
+# run side by side with 6, 6 and 3 jobs.
 step eco-source eco/run.sh source
-step signoff-eco verdict build/ci/signoff-eco.out \
-  signoff run signoff/nlm_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/nlm_top_eco
+start signoff-top verdict build/ci/signoff-top.out \
+  signoff run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff/nlm_top
+start signoff-eco verdict build/ci/signoff-eco.out \
+  signoff run signoff/nlm_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff/nlm_top_eco
+start signoff-tile verdict build/ci/signoff-tile.out \
+  signoff run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff/nlm_tile
+collect
+step signoff-spares verdict build/ci/signoff-spares.out \
+  signoff run signoff/nlm_top_spares.toml --only lock,design -j 2 --out build/ci/signoff/nlm_top_spares
 step four-state-eco bash scripts/four_state/run.sh --rtl build/nlm_top_eco/source/rtl nlm_top rtl
 
 # Tile from a clean build through placement, with the floorplan and scan checks
@@ -75,6 +114,7 @@ step four-state-tile bash scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/
 step four-state-top bash scripts/four_state/run.sh nlm_top rtl build/nlm_top/1_synth.v
 step four-state-selftest bash scripts/four_state/run.sh --self-test nlm_tile rtl build/nlm_tile/1_synth.v
 step hier-selftest bash scripts/hier/self_test.sh
+step release-sums-selftest bash scripts/release_sums.sh --self-test
 
 echo
 if [ $failed -gt 0 ]; then
