@@ -70,6 +70,7 @@ clean-spares:
 pictures:
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/13_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_spares/final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
+	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_spares/final.gds -rd width=1400 -rd spares=1 -rd out=runs/nlm_top_spares.png
 
 # Floorplan and scan checks on the placed levels
 check-floorplan-tile: tile
@@ -183,15 +184,18 @@ signoff-checks-eco:
 	exit $$status
 
 # The same checks on release 1.3's top with spares, with the patched
-# constraints and RTL of release 1.2, the utilization with and without the
-# spares, the floorplan and scan targets, then the path table against
+# constraints and RTL of release 1.2: scan shift and the floorplan and scan
+# targets with the spares left out by name, each with its bad copies, the
+# utilization with and without the spares, then the path table against
 # release 1.2 and the checksums of releases 1.1 and 1.2.
 SPARES = build/nlm_top_spares
 SPARES_FLAT = --signoff build/signoff --top nlm_top_spares --constraints $(ECO)/source/constraints
 signoff-checks-spares:
 	status=0; \
 	scripts/scan_shift/run.sh nlm_top_spares || status=1; \
+	scripts/scan_shift/run.sh --self-test nlm_top_spares || status=1; \
 	LEVEL=nlm_top_spares $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	scripts/test_check_floorplan.sh nlm_top_spares || status=1; \
 	HIER_FOLDER=build/hier/spares_flat_timing scripts/hier/flat_timing.tcl $(SPARES_FLAT) || status=1; \
 	HIER_FOLDER=build/hier/spares_clock_tree scripts/hier/clock_tree.tcl $(SPARES_FLAT) || status=1; \
 	HIER_FOLDER=build/hier/spares_clock_slew scripts/hier/clock_slew.tcl $(SPARES_FLAT) || status=1; \

@@ -112,6 +112,49 @@ data inputs never change. Memories are simulated with their models but are on
 no chain. The netlist of the stage is checked, not the layout, and a stage
 written before clock tree synthesis has no clock buffers to follow.
 
+Spare cells
+~~~~~~~~~~~
+
+The level ``nlm_top_spares`` is the ECO top with spare cells added to its
+routed database (``build/nlm_top_spares/final.odb``). Its spare flops are scan
+flops with a reset whose ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and
+whose ``RESET_B`` is tied high. They are on no chain and their scan enable does
+not follow ``scan_en``, so both scan checks, this one and the floorplan and
+scan-target check, leave every instance named ``spare_c*`` out of their flops
+by name. Instead they hold the spares to the spare list
+(``build/nlm_top_spares/spares.txt``), which gives one cell a line as
+``instance cell x_um y_um cluster``:
+
+=========================  ====================================================
+check                      fails when
+=========================  ====================================================
+list                       a line does not parse, or names no ``spare_cNN_``
+                           instance or one twice
+listed spares              a listed spare is missing or has another cell
+spare flops                the number of spare flops found differs from the
+                           number of flops in the list
+ties                       a spare flop's ``CLK``, ``D``, ``SCD`` or ``SCE`` is
+                           not low, or its ``RESET_B`` not high, in both modes
+                           (the floorplan check wants them on ``sg13g2_tielo``
+                           and ``sg13g2_tiehi`` outputs)
+=========================  ====================================================
+
+Every other flop must still be on a chain, and the ECO's segment is allowed
+for as in ``nlm_top_eco``. The two checks are run as follows, and
+``--spares LIST`` or ``SPARE_LIST`` names another list:
+
+.. code-block:: sh
+
+   scripts/scan_shift/run.sh nlm_top_spares
+   LEVEL=nlm_top_spares openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+The floorplan check judges this level by the top's targets and settings, on
+its final database and with the top's own constraints. Its routing-layer item
+used to stop the check on any routed database, because the wire's shapes were
+read with a method that OpenROAD does not have. It now walks each wire with
+odb's wire decoder. The placed databases of the tile and the top have no
+wires, so their results are unchanged.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -133,19 +176,50 @@ bad copies:
 The second copy is the design before DR5 was fixed. Zeros shifted through the
 synchronizer reset the tile's control flops, and the simulation shows it.
 
+For ``nlm_top_spares`` two more must fail. A logic flop of chain 1 is taken
+off its chain, with its successor shifting from the flop's own scan input, and
+the last spare flop is left out of a copy of the spare list. The floorplan
+check has the same two bad inputs in ``scripts/test_check_floorplan.sh
+nlm_top_spares``, which first requires its spare and chain items to pass on
+the unchanged database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - seen as
+   * - a logic flop off its chain
+     - "1 scan flops are on no chain", and "FAIL chains: 1 flops on no chain"
+   * - a spare list without one spare flop
+     - "74 spare flops in the netlist, 73 in the spare list", and "FAIL
+       spares" with "74 spare flops found, 73 listed"
+
 Results
 ~~~~~~~
 
-=========  ==================  =================================  ========
-level      stage               result                             run time
-=========  ==================  =================================  ========
-nlm_tile   ``8_detail_place``  pass, chains of 1029, 1029, 1029,  27 s
-                               1030 flops
-nlm_tile   self-test           pass                               65 s
-nlm_top    ``8_detail_place``  fail                               4 s
-nlm_top    ``13_final``        pass, chains of 4849, 4850, 4849,  n/a
-                               4854 and 99 flops (records 017, 019)
-=========  ==================  =================================  ========
+==============  ==================  =================================  ========
+level           stage               result                             run time
+==============  ==================  =================================  ========
+nlm_tile        ``8_detail_place``  pass, chains of 1029, 1029, 1029,  27 s
+                                    1030 flops
+nlm_tile        self-test           pass                               65 s
+nlm_top         ``8_detail_place``  fail                               4 s
+nlm_top         ``13_final``        pass, chains of 4849, 4850, 4849,  n/a
+                                    4854 and 99 flops (records 017
+                                    and 019)
+nlm_top_spares  ``final``           pass, chains of 4849, 4854, 4849,  154 s
+                                    4854 and 103 flops, with 74 spare
+                                    flops off the chains
+nlm_top_spares  self-test           pass                               325 s
+==============  ==================  =================================  ========
+
+The spares top has 666 spare cells in 37 clusters, 74 of them flops. The
+floorplan check passes on it with the same 74 spare flops and chains of 733,
+738, 733, 734 and 103 own flops. Before the database existed, both checks were
+also tried on a copy of ``nlm_top_eco`` with 3 spare flops, 6 spare gates and 4
+tie cells, unrouted. Without the spare list both scan checks fail on that copy
+with 3 scan flops on no chain, and this one also with 3 whose ``SCE`` does not
+follow ``scan_en``.
 
 The placed top failed for two reasons. Its netlist drove ``scan_out[3:0]``
 twice, because the nets that buffered the tiles' chain outputs to those ports

@@ -20,13 +20,15 @@ as "cannot run", never as a pass.
 check               reads                            limit
 ==================  ===============================  ==========================================
 ``flat_timing``     both levels' sign-off netlists   setup and hold slack not negative at
-                    and parasitics, the top's SDC    slow and fast, in ``func`` and ``shift``
+                    and parasitics, the top's SDC,   slow and fast, in ``func`` and ``shift``,
+                    sign-off's constraints as read   port budgets from sign-off's registers
 ``clock_tree``      as ``flat_timing``               skew at most 0.6 ns, insertion delay at
                                                      most 4.6 ns, at slow and fast
 ``clock_slew``      the top's SDC, then as           the SDC's ``set_max_transition
                     ``flat_timing``                  -clock_path``, if it sets one
 ``hold_buffers``    each level's final database      under 8% of the level's cell area
-``utilization``     each level's final database      tile 58%, top's own logic 52%
+``utilization``     each level's final database      tile 58%, top's own logic 52%, spare
+                    and the top's spare list         cells included
 ``channels``        the top's final database         at most 12 um, every pin pair on one track
 ``tm2_spacing``     the top's final GDS              5 um beside TopMetal2 wider than 5 um
                                                      over a parallel run of more than 50 um
@@ -48,7 +50,7 @@ lines of the file, so they are called like any program. Options are given as
     scripts/hier/clock_slew.tcl  [same as flat_timing]
     scripts/hier/hold_buffers.tcl [--nlm_tile build/nlm_tile/13_final.odb]
                                   [--nlm_top build/nlm_top/13_final.odb] [--levels "nlm_tile nlm_top"]
-    scripts/hier/utilization.tcl  [same as hold_buffers]
+    scripts/hier/utilization.tcl  [same as hold_buffers] [--spares LIST]
     scripts/hier/channels.tcl     [--nlm_top build/nlm_top/13_final.odb]
     $PYTHON_EXE scripts/hier/tm2_spacing.py [--gds build/nlm_top/13_final.gds]
     $PYTHON_EXE scripts/hier/antenna_strict.py [--gds build/nlm_top/13_final.gds]
@@ -65,16 +67,17 @@ Flat timing
 
 One ``sta`` session holds one corner and one mode. It reads the standard cells'
 and the memory's Liberty for the corner, both levels' ``layout/final.v`` from
-sign-off, links ``nlm_top``, and reads the top's SDC of the mode with the tree
-marked as built, so that the port budgets count from the propagated clock.
-Then the top's SPEF is read, and the tile's SPEF once for each instance with
-``-path u_tileK``. The SDC comes first because a load set after ``read_spef``
-is timed wrongly until the SPEF is read again. The corners are
+sign-off and links ``nlm_top``. The top's SPEF is read, and the tile's SPEF
+once for each instance with ``-path u_tileK``. Then the top's SDC of the mode
+is read with the tree marked as built, and the SPEF files are read once more,
+because a load set after ``read_spef`` is timed wrongly until the SPEF is read
+again. Sign-off reads its files in the same order. The corners are
 ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. The kit has no fast view of the
 memory at -40 C, so its ``fast_1p32V_m55C`` view stands in.
 
 The check reports worst and total slack and the failing endpoints for setup
-(recovery included) and hold (removal included), and writes the worst paths to
+(recovery included) and hold (removal included), the worst port path (from an
+input or to an output port) for each, and writes the worst paths to
 ``build/hier/flat_timing/CORNER_MODE.paths``. Any negative slack is a miss.
 
 It refuses to run when a driver lacks parasitics for some of its loads, since
@@ -85,15 +88,73 @@ top-level nets whose parasitics the timer cannot put together, so every net that
 crosses a tile must end on a cell inside it.
 
 Left out: the typical corner, pulse width, slew and capacitance limits, and the
-tile's own SDC, whose port budgets have no meaning in the flat design. The
-budgets of the top's ports count from the mean arrival over all registers, the
-tiles' included, whereas the top's own sign-off sees only its own registers, so
-port paths can differ slightly between the two.
+tile's own SDC, whose port budgets have no meaning in the flat design. A port
+path into or out of a tile is timed through the tile's cells here and through
+its Liberty view at sign-off, so such paths can still differ.
 
 Seen to fail on the fixtures: 120 buffers between ``u_tile1`` and ``u_tile2``
 missed setup at slow in ``func``, a clock to ``u_tile2`` delayed by 24 buffers
 missed hold at both corners in both modes, and an SDC line naming a port that
-does not exist and two top nets without parasitics stopped the check.
+does not exist and two top nets without parasitics stopped the check. With
+the top's two registers clocked 1.8 ns after the tiles' and ``data_in``
+reaching its register through 54 buffers, the input path missed setup at slow
+in ``func`` by 1.292 ns. Counted from the mean over every register, as before,
+it passed with 0.547 ns. A sign-off record whose budgets count from the other
+top register was a miss in every session, and a sign-off tree without
+``effective.sdc`` stopped the check.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's SDC counts its port budgets from the register whose clock arrival
+lies nearest the mean arrival (``at_mean_arrival`` of the sign-off helper).
+Sign-off sees the tiles and memories as macros, so the mean is taken over the
+top's own 2938 flip-flops, with the parasitics read. The flat session used to
+read the SDC before the parasitics, and the helper then took the mean over all
+19413 registers, the tiles' and memories' included. The register it picked
+arrived 70 ps earlier than sign-off's once the parasitics were read, and input
+paths came out up to 73 ps better than at sign-off. On ``s_axis_tvalid`` at
+slow the flat check read +0.153 ns where sign-off read +0.079 ns.
+
+The session now reads the SDC between the two reads of the parasitics. While
+the SDC is read, ``sta::all_registers`` returns only the registers of the top
+itself (neither inside a tile nor a memory), which is the command the helper
+finds its registers with. The check then writes the constraints as read to
+``CORNER_MODE.sdc`` in its folder and compares the registers that the port
+budgets count from with those in sign-off's
+``timing/MODE/CORNER/effective.sdc``. Another register is a miss, and a missing
+``effective.sdc`` stops the check. On ``nlm_top_eco`` both pick
+``u_line1.read_data[11]`` (slow) and ``u_scheduler.phase[3]`` (fast) for
+``clk``, and ``u_apb_regs.staged_width[3]`` for ``pclk``:
+
+=============  ===============  ===============  ==================================
+corner, mode   setup (ns),      hold (ns),       worst port path for setup (ns),
+               flat / sign-off  flat / sign-off  flat / sign-off
+=============  ===============  ===============  ==================================
+slow, func     0.079 / 0.079    0.170 / 0.170    ``s_axis_tvalid``, 0.079 / 0.079
+slow, shift    26.589 / 26.589  0.170 / 0.170    ``apb_paddr[6]``, 26.589 / 26.589
+fast, func     2.310 / 2.310    0.055 / 0.055    ``s_axis_tvalid``, 2.310 / 2.310
+fast, shift    28.534 / 28.534  0.055 / 0.055    ``apb_paddr[6]``, 28.534 / 28.534
+=============  ===============  ===============  ==================================
+
+Before the change, setup read 0.153, 26.590, 2.337 and 28.535 ns in the same
+order. We also timed every port path that sign-off lists (624 to 1133 a
+session) in the flat session. None read better than at sign-off by more than
+sign-off's rounding, where before the largest gain was 73 ps at slow and 27 ps
+at fast. The 8 to 12 paths that start or end on a tile's pin were not
+compared, because the flat session times them into the tile.
+
+On the top with spare cells (``nlm_top_spares``), sign-off and the flat check
+both count ``clk`` budgets from ``u_block_tags.g_entry[5].value[4]`` (slow)
+and ``u_block_tags.g_entry[4].value[53]`` (fast). Setup reads 0.078, 26.588,
+2.309 and 28.533 ns and hold 0.167 and 0.051 ns, as at sign-off.
+
+The worst port path for hold is ``apb_prdata[25]`` in the flat session (0.428
+ns at slow, 0.141 ns at fast). At fast, sign-off's worst is ``scan_in[3]`` at
+the pin of ``u_tile0`` (0.127 ns), which the flat session times to the first
+flop of the tile's chain at 0.143 ns. The four ``scan_in`` paths into
+``u_tile0`` read 14 to 27 ps better flat than at sign-off for that reason,
+with the same budgets.
 
 Clock tree
 ----------
@@ -167,7 +228,16 @@ The targets are 58% for the tile and 52% for the top's own logic. A figure
 above its target is a miss, with no tolerance, because we found no basis for
 one.
 
-Seen to fail on the fixtures: a tile at 64.94% and a top at 60.96%.
+A top with spare cells is given its spare list with ``--spares``. The top's
+figure is then also reported without the cells named ``spare_c*``, and the
+target is judged on the figure with them. The list must name exactly the spare
+cells of the database, or the check misses, and a line that does not parse
+stops it. ``nlm_top_spares`` reads 47.90% with its 666 spare cells (9734
+um2) and 46.74% without them, which is the ECO top's own figure.
+
+Seen to fail on the fixtures: a tile at 64.94%, a top at 60.96%, a top at
+54.85% with its spare cells (49.77% without), and a spare list without one of
+the spare flops.
 
 Channels and pin alignment
 --------------------------

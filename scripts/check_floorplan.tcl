@@ -2,11 +2,26 @@
 # Run from the project's root:
 #   LEVEL=nlm_tile openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 # CHECK_DB names another database than the level's placed one.
+# LEVEL=nlm_top_spares judges the top with spare cells on its final database
+# as nlm_top. Its spare cells are held to the spare list (SPARE_LIST names
+# another than build/nlm_top_spares/spares.txt) instead of the chains.
+
+set spare_list ""
+if {$::env(LEVEL) eq "nlm_top_spares"} {
+  set ::env(LEVEL) nlm_top
+  set spare_list build/nlm_top_spares/spares.txt
+  if {[info exists ::env(SPARE_LIST)]} {
+    set spare_list $::env(SPARE_LIST)
+  }
+}
 
 source flow/common.tcl
 source flow/scan_chains.tcl
 
 set database $build/8_detail_place.odb
+if {$spare_list ne ""} {
+  set database build/nlm_top_spares/final.odb
+}
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
@@ -253,13 +268,20 @@ set supply_layers [lsort -unique $supply_layers]
 judge [expr {$supply_layers eq $top_supply_layer}] "supply pins on $supply_layers (target $top_supply_layer)"
 set high_wires 0
 set top_level [[[ord::get_db] getTech] findLayer $top_signal_layer]
+set decoder [odb::dbWireDecoder]
+set on_layer [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} { incr high_wires }
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $on_layer} continue
+    if {[[$decoder getLayer] getRoutingLevel] > [$top_level getRoutingLevel]} {
+      incr high_wires
+      break
+    }
   }
 }
 judge [expr {$high_wires == 0}] "routing layers: $high_wires signal wires above $top_signal_layer"
@@ -366,6 +388,7 @@ set plain 0
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
+  if {$spare_list ne "" && [string match spare_c* [$inst getName]]} continue
   if {![is_scan_flop $inst]} { incr plain }
   if {![dict exists $chained [$inst getName]]} { incr unchained }
 }
@@ -375,6 +398,86 @@ dict for {clock lengths} $chain_clocks {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   judge [expr {$longest <= 1.1 * $shortest + 20}] "chains on $clock balanced: $lengths"
+}
+
+# Spares
+# Spare cells are left out of the scan checks above by their name. The spare
+# list must therefore name every spare flop, with its cell, and each spare
+# flop must be tied off: clock, data, scan data and scan enable low through
+# tielo cells, reset high through a tiehi.
+proc read_spare_list {path} {
+  set listed {}
+  set channel [open $path]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5 || ![regexp {^spare_c\d+_[a-z0-9]+_\d+$} [lindex $fields 0]]
+        || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+      close $channel
+      error "$path:$number: not 'instance cell x_um y_um cluster' with a spare_cNN name"
+    }
+    if {[dict exists $listed [lindex $fields 0]]} {
+      close $channel
+      error "$path:$number: [lindex $fields 0] is listed twice"
+    }
+    dict set listed [lindex $fields 0] [lindex $fields 1]
+  }
+  close $channel
+  if {![dict size $listed]} {
+    error "$path lists no spare cell"
+  }
+  return $listed
+}
+
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return open }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [[[$other getInst] getMaster] getName] }
+  }
+  return undriven
+}
+
+if {$spare_list ne ""} {
+  if {[catch {read_spare_list $spare_list} listed]} {
+    judge 0 "spares: cannot read the spare list: $listed"
+  } else {
+    set db [ord::get_db]
+    set spare_problems {}
+    set listed_flops 0
+    dict for {name cell} $listed {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} {
+        lappend spare_problems "$name has unknown cell $cell"
+        continue
+      }
+      if {[$master isSequential]} { incr listed_flops }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend spare_problems "$name missing"
+      } elseif {[[$inst getMaster] getName] ne $cell} {
+        lappend spare_problems "$name is [[$inst getMaster] getName], listed $cell"
+      }
+    }
+    set found_flops 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_c* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      incr found_flops
+      foreach {pin tie} {CLK sg13g2_tielo D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [tie_of $iterm] ne $tie} {
+          lappend spare_problems "[$inst getName]/$pin not on a $tie"
+        }
+      }
+    }
+    if {$found_flops != $listed_flops} {
+      lappend spare_problems "$found_flops spare flops found, $listed_flops listed"
+    }
+    judge [expr {[llength $spare_problems] == 0}] \
+      "spares: $found_flops spare flops off the chains, [dict size $listed] cells listed, [llength $spare_problems] problems [lrange $spare_problems 0 4]"
+  }
 }
 
 if {$failures} {

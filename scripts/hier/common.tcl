@@ -183,9 +183,10 @@ proc hier::require {paths} {
 # Flat session
 # Both levels' final netlists are linked under the top, each tile instance
 # gets the tile's parasitics under its own path, and the top's SDC of the mode
-# is read with the tree marked as built, so that its port budgets count from
-# the propagated clock. The SDC is read before the parasitics because a load
-# set after read_spef is timed wrongly until the SPEF is read again.
+# is read with the tree marked as built. As in sign-off, the parasitics are
+# read before the SDC, so that the port budgets count from the clock arrivals
+# of the layout, and again after it, because a load set after read_spef is
+# timed wrongly until the SPEF is read again.
 proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
   variable corners
   variable platform
@@ -217,12 +218,25 @@ proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
     cannot "$top_netlist has no nlm_tile instance"
   }
 
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
+
+  # Sign-off sees the tiles and memories as macros and leaves them out of the
+  # mean clock arrival that the port budgets count from. The SDC's helper
+  # finds the registers with sta::all_registers, so while the SDC is read
+  # that command returns the top's own registers only.
   # A constraint that matches nothing makes every figure doubtful, so any
   # warning while the SDC is read stops the check.
   set ::clock_tree_built 1
+  rename ::sta::all_registers ::sta::every_register
+  interp alias {} ::sta::all_registers {} ::hier::own_registers
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
   set text [sta::redirect_string_end]
+  rename ::sta::all_registers {}
+  rename ::sta::every_register ::sta::all_registers
   if {$failed} {
     cannot "$sdc: $message"
   }
@@ -237,6 +251,19 @@ proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
   }
   set_propagated_clock [all_clocks]
   return $tiles
+}
+
+proc hier::own_registers {args} {
+  set pins [sta::every_register {*}$args]
+  if {$args ne "-clock_pins"} {
+    return $pins
+  }
+  set top [sta::top_instance]
+  return [lmap pin $pins {
+    set instance [$pin instance]
+    if {[$instance parent] ne $top || [get_property [$instance liberty_cell] is_memory]} continue
+    set pin
+  }]
 }
 
 # Drivers without parasitics, from the annotation report, as pins. A driver
@@ -350,6 +377,35 @@ proc hier::area {block master} {
   return [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
 }
 
+# Spare list: one line a spare cell, 'instance cell x_um y_um cluster', with
+# comment lines starting with #. Returns the cell of each instance.
+proc hier::read_spares {path} {
+  require [list $path]
+  set listed {}
+  set channel [open $path]
+  set number 0
+  foreach line [split [read $channel] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5 || ![regexp {^spare_c\d+_[a-z0-9]+_\d+$} [lindex $fields 0]]
+        || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]} {
+      close $channel
+      cannot "$path:$number: not 'instance cell x_um y_um cluster' with a spare_cNN name"
+    }
+    if {[dict exists $listed [lindex $fields 0]]} {
+      close $channel
+      cannot "$path:$number: [lindex $fields 0] is listed twice"
+    }
+    dict set listed [lindex $fields 0] [lindex $fields 1]
+  }
+  close $channel
+  if {![dict size $listed]} {
+    cannot "$path lists no spare cell"
+  }
+  return $listed
+}
+
 # Layout fixtures, read from their DEF into databases for the self-tests, in
 # a session of their own to keep the readers' messages out of the output.
 # The shifted top is the good one with a tile whose east pin col_out_data[2]
@@ -372,6 +428,8 @@ proc hier::layout_fixtures {folder} {
     top_row top_row nlm_tile.lef
     top_overlap top_overlap nlm_tile.lef
     top_shifted top_good nlm_tile_shifted.lef
+    top_spares top_spares nlm_tile.lef
+    top_spares_dense top_spares_dense nlm_tile.lef
   } {
     lappend script "set db \[odb::dbDatabase_create\]"
     foreach lef [concat $lefs $folder/$tile_lef] {

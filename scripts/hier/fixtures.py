@@ -86,6 +86,17 @@ class Netlist:
         return "\n".join(lines) + "\n"
 
 
+# The budget variant clocks the top's own two registers late, behind a chain
+# of buffers, and feeds data_in to its register through a long chain. Counted
+# from the top's registers, as sign-off counts it, the input path misses setup
+# at slow in func. Counted from the mean over the tiles' registers as well,
+# which are clocked early, it would pass. The last tile reaches the top's
+# output register through buffers that keep its hold.
+BUDGET_CLOCK_BUFFERS = 16
+BUDGET_DATA_BUFFERS = 54
+BUDGET_HOLD_BUFFERS = 30
+
+
 def flat_tile():
     tile = Netlist("nlm_tile", [("clk", "input"), ("d", "input"), ("q", "output")])
     tile.add("tie", "sg13g2_tiehi", {"L_HI": "one"})
@@ -104,8 +115,15 @@ def flat_top(variant):
         top.chain("late_root", 90, "clk", "clk_deep")
         root_in = "clk_deep"
     top.add("clock_root", "sg13g2_buf_8", {"A": root_in, "X": "clk_root"})
-    top.add("clock_top", "sg13g2_buf_4", {"A": "clk_root", "X": "clk_top"})
-    top.add("capture_in", "sg13g2_dfrbpq_1", {"CLK": "clk_top", "D": "data_in", "RESET_B": "one", "Q": "link0"})
+    top_root = "clk_root"
+    captured = "data_in"
+    if variant == "budget":
+        top.chain("late_top", BUDGET_CLOCK_BUFFERS, "clk_root", "clk_top_late")
+        top_root = "clk_top_late"
+        top.chain("slow_input", BUDGET_DATA_BUFFERS, "data_in", "data_late")
+        captured = "data_late"
+    top.add("clock_top", "sg13g2_buf_4", {"A": top_root, "X": "clk_top"})
+    top.add("capture_in", "sg13g2_dfrbpq_1", {"CLK": "clk_top", "D": captured, "RESET_B": "one", "Q": "link0"})
     for k in range(4):
         clock = "clk_root"
         if variant == "skew" and k == 2:
@@ -116,7 +134,11 @@ def flat_top(variant):
             top.chain("long_path", 120, source, "link2_late")
             source = "link2_late"
         top.add(f"u_tile{k}", "nlm_tile", {"clk": clock, "d": source, "q": f"link{k + 1}"})
-    top.add("capture_out", "sg13g2_dfrbpq_1", {"CLK": "clk_top", "D": "link4", "RESET_B": "one", "Q": "data_out"})
+    returned = "link4"
+    if variant == "budget":
+        top.chain("hold_fix", BUDGET_HOLD_BUFFERS, "link4", "link4_late")
+        returned = "link4_late"
+    top.add("capture_out", "sg13g2_dfrbpq_1", {"CLK": "clk_top", "D": returned, "RESET_B": "one", "Q": "data_out"})
     if variant == "slew":
         top.caps["clk_root"] = 2.0
     if variant == "bare":
@@ -151,13 +173,29 @@ def flat_sdc(mode, limit, typo=False):
     return "\n".join(lines) + "\n"
 
 
+def recorded_sdc(reference):
+    """The port delays of sign-off's constraints as read, as write_sdc gives them."""
+    pin = f"-reference_pin [get_pins {{{reference}}}]"
+    lines = [
+        f"# {HEADER}",
+        f"set_input_delay 0.100000 -clock [get_clocks {{clk}}] -min -add_delay {pin} [get_ports {{data_in}}]",
+        f"set_input_delay 2.000000 -clock [get_clocks {{clk}}] -max -add_delay {pin} [get_ports {{data_in}}]",
+        f"set_output_delay 0.000000 -clock [get_clocks {{clk}}] -min -add_delay {pin} [get_ports {{data_out}}]",
+        f"set_output_delay 2.000000 -clock [get_clocks {{clk}}] -max -add_delay {pin} [get_ports {{data_out}}]",
+    ]
+    return "\n".join(lines) + "\n"
+
+
 def flat(folder):
     """One sign-off style tree a variant: good, skew, insertion, setup, bare
     (two nets of the top without parasitics), typo (an SDC line that matches
-    nothing), and limit and slew, whose SDC sets a clock-path transition
-    limit."""
+    nothing), limit and slew, whose SDC sets a clock-path transition limit,
+    budget (see above), reference (sign-off's port budgets counted from
+    another register) and unrecorded (without sign-off's constraints as
+    read)."""
     tile = flat_tile()
-    for variant in ["good", "skew", "insertion", "setup", "bare", "typo", "limit", "slew"]:
+    for variant in ["good", "skew", "insertion", "setup", "bare", "typo", "limit", "slew", "budget", "reference",
+                    "unrecorded"]:
         root = f"{folder}/{variant}"
         top = flat_top(variant)
         for level in (tile, top):
@@ -167,6 +205,11 @@ def flat(folder):
         for mode in ["func", "shift"]:
             write(f"{root}/constraints/nlm_top.{mode}.sdc",
                   flat_sdc(mode, variant in ("limit", "slew"), typo=variant == "typo"))
+            if variant == "unrecorded":
+                continue
+            reference = "capture_out/CLK" if variant == "reference" else "capture_in/CLK"
+            for corner in CORNERS:
+                write(f"{root}/signoff/nlm_top/timing/{mode}/{corner}/effective.sdc", recorded_sdc(reference))
 
 
 # Layout fixtures
@@ -271,12 +314,22 @@ def tile_lef(shifted=None):
     return "\n".join(lines) + "\n"
 
 
-def top_def(sizes, logic, tile_gap=10.0, tile_moves=None):
+TOP_CORE = (9.6, 7.56, 9.6 + 2040 * 0.48, 7.56 + 154 * 3.78)
+
+
+def top_free():
+    """Core of the fixture top less its tiles and its memories with their halos."""
+    core_area = (TOP_CORE[2] - TOP_CORE[0]) * (TOP_CORE[3] - TOP_CORE[1])
+    memory = (416.64, 118.78)
+    return core_area - 4 * TILE_WIDTH * TILE_HEIGHT - 2 * (memory[0] + 20) * (memory[1] + 20)
+
+
+def top_def(sizes, logic, tile_gap=10.0, tile_moves=None, spares=0.0):
     """A 1000 x 600 um top: four tiles in one row along the north edge, two
-    memories with 10 um halos below them, and its own logic at the fraction
-    of the free core given."""
+    memories with 10 um halos below them, its own logic at the fraction of
+    the free core given, and spare cells at the fraction given by spares."""
     die = (1000.0, 600.0)
-    core = (9.6, 7.56, 9.6 + 2040 * 0.48, 7.56 + 154 * 3.78)
+    core = TOP_CORE
     design = Def("nlm_top", die, core)
     tile_y = 420.0 + 0.42 * 10
     x = 60.0
@@ -284,16 +337,32 @@ def top_def(sizes, logic, tile_gap=10.0, tile_moves=None):
         dx, dy = (tile_moves or {}).get(k, (0.0, 0.0))
         design.add(f"u_tile{k}", "nlm_tile", x + dx, tile_y + dy)
         x += TILE_WIDTH + tile_gap
-    memory = (416.64, 118.78)
     for k in range(2):
         design.add(f"u_memory{k}", "RM_IHPSG13_1P_256x32_c2_bm_bist", 60.0 + 480.0 * k, 100.0, halo=(10, 10, 10, 10))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    tile_area = 4 * TILE_WIDTH * TILE_HEIGHT
-    memory_area = 2 * (memory[0] + 20) * (memory[1] + 20)
-    free = core_area - tile_area - memory_area
+    free = top_free()
     fill_cells(design, sizes, "sg13g2_dfrbpq_1", logic * free, "logic_", *core[:2])
+    for name, master in spare_cells(sizes, spares * free):
+        design.add(name, master, *core[:2])
     fill_cells(design, sizes, "sg13g2_fill_8", 0.3 * free, "filler_", *core[:2])
     return design.text()
+
+
+def spare_cells(sizes, area):
+    """Two spare flops and their tie cells, and nand2 gates up to the area given."""
+    if not area:
+        return []
+    cells = [("spare_c01_flop_1", "sg13g2_sdfrbpq_1"), ("spare_c01_flop_2", "sg13g2_sdfrbpq_1"),
+             ("spare_c01_tielo_1", "sg13g2_tielo"), ("spare_c01_tiehi_1", "sg13g2_tiehi")]
+    area -= sum(sizes[master][0] * sizes[master][1] for _, master in cells)
+    count = int(area / (sizes["sg13g2_nand2_1"][0] * sizes["sg13g2_nand2_1"][1]))
+    return cells + [(f"spare_c02_nand2_{k}", "sg13g2_nand2_1") for k in range(count)]
+
+
+def spare_list(cells, left_out=None):
+    """The spare list of a fixture top, without the cell named left_out."""
+    lines = [f"# {HEADER}", "# instance cell x_um y_um cluster"]
+    lines += [f"{name} {master} 9.60 7.56 {name.split('_')[1]}" for name, master in cells if name != left_out]
+    return "\n".join(lines) + "\n"
 
 
 def layout(folder):
@@ -308,6 +377,12 @@ def layout(folder):
     write(f"{folder}/top_gap.def", top_def(sizes, 0.40, tile_moves={2: (20.0, 0.0), 3: (20.0, 0.0)}))
     write(f"{folder}/top_row.def", top_def(sizes, 0.40, tile_moves={2: (0.0, 0.42)}))
     write(f"{folder}/top_overlap.def", top_def(sizes, 0.40, tile_gap=-5.0))
+    write(f"{folder}/top_spares.def", top_def(sizes, 0.40, spares=0.05))
+    write(f"{folder}/top_spares_dense.def", top_def(sizes, 0.49, spares=0.05))
+    spares = spare_cells(sizes, 0.05 * top_free())
+    write(f"{folder}/spares.txt", spare_list(spares))
+    write(f"{folder}/spares_short.txt", spare_list(spares, left_out="spare_c01_flop_2"))
+    write(f"{folder}/spares_bad.txt", spare_list(spares) + "spare_c03_inv_1 sg13g2_inv_1\n")
 
 
 if __name__ == "__main__":

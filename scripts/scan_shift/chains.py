@@ -23,13 +23,38 @@ def is_reset(name):
     return re.fullmatch(r"p?(rst|reset)(_?n|_b)?", name) is not None
 
 
+def is_spare(name):
+    return name.startswith("spare_c")
+
+
+def read_spares(path):
+    """Instance and cell of every line of a spare list."""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            number_pattern = r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?"
+            if len(fields) != 5 or not re.fullmatch(r"spare_c\d+_[a-z0-9]+_\d+", fields[0]) \
+                    or not all(re.fullmatch(number_pattern, field) for field in fields[2:4]):
+                raise Trouble(f"{path}:{number}: not 'instance cell x_um y_um cluster' with a spare_cNN name")
+            if fields[0] in spares:
+                raise Trouble(f"{path}:{number}: {fields[0]} is listed twice")
+            spares[fields[0]] = fields[1]
+    if not spares:
+        raise Trouble(f"{path} lists no spare cell")
+    return spares
+
+
 class ScanModule:
     """Chains of one module, with hardened blocks entered through their own chains."""
 
-    def __init__(self, design, blocks, added=0):
+    def __init__(self, design, blocks, added=0, spares=None):
         self.design = design
         self.blocks = blocks
         self.added = added
+        self.spares = spares
         self.errors = []
         self.module = design.module
         self.scan_in = self.numbered("scan_in")
@@ -37,9 +62,14 @@ class ScanModule:
         self.resets = [bit for bit in self.module.port_bits("input") if is_reset(bit)]
         self.flops = []
         self.latches = []
+        self.spare_flops = []
         for name, instance in design.instances.items():
             cell = design.cells.get(instance.master)
             if cell is None:
+                continue
+            if spares is not None and is_spare(name):
+                if cell.kind == "flop":
+                    self.spare_flops.append(name)
                 continue
             if cell.kind == "flop":
                 self.flops.append(name)
@@ -195,6 +225,8 @@ class ScanModule:
         missing = sorted(set(self.scan_flops) - set(chained))
         if missing:
             self.errors.append(f"{len(missing)} scan flops are on no chain, for example {missing[:3]}")
+        if self.spares is not None:
+            self.check_spares()
         blocks_seen = [(element[1], element[2]) for chain in self.chains for element in chain
                        if element[0] == "block"]
         for name, instance in design.instances.items():
@@ -273,6 +305,38 @@ class ScanModule:
                     complaints = found
             self.errors.extend(complaints)
 
+    # Spares
+    # Spare flops are left out of every check above by their name, so the
+    # spare list must agree with the netlist, and each spare flop must be tied
+    # off: clock, data, scan data and scan enable low, reset high.
+    def check_spares(self):
+        design = self.design
+        unlisted = [name for name in self.spares if name not in design.instances]
+        if unlisted:
+            self.errors.append(f"{len(unlisted)} listed spares are not in the netlist, for example {unlisted[:3]}")
+        other = [name for name, cell in self.spares.items()
+                 if name in design.instances and design.instances[name].master != cell]
+        if other:
+            self.errors.append(f"{len(other)} spares have another cell than listed, for example "
+                               f"{other[0]} ({design.instances[other[0]].master}, listed {self.spares[other[0]]})")
+        unknown = sorted({cell for cell in self.spares.values() if cell not in design.cells})
+        if unknown:
+            self.errors.append(f"spare list names cells without a model: {unknown}")
+        listed = [name for name, cell in self.spares.items()
+                  if cell in design.cells and design.cells[cell].kind == "flop"]
+        if len(self.spare_flops) != len(listed):
+            self.errors.append(f"{len(self.spare_flops)} spare flops in the netlist, {len(listed)} in the spare list")
+        shift = design.propagate(self.shift_inputs)
+        functional = dict(self.shift_inputs)
+        functional.update({self.single("scan_en"): 0, self.single("test_mode"): 0})
+        function_values = design.propagate(functional)
+        tied = {"CLK": 0, "D": 0, "SCD": 0, "SCE": 0, "RESET_B": 1}
+        loose = [name for name in self.spare_flops
+                 if any(design.value(values, design.pins[name].get(pin)) != value
+                        for pin, value in tied.items() for values in (shift, function_values))]
+        if loose:
+            self.errors.append(f"{len(loose)} spare flops are not tied off, for example {loose[:3]}")
+
     def forced(self, name, values):
         """Value a flop is held at by its reset or set pins, FREE if none, None if unknown."""
         pins = self.design.pins[name]
@@ -326,7 +390,7 @@ class ScanModule:
         return lengths
 
 
-def load(netlist, liberty, top, block_netlists, added=0):
+def load(netlist, liberty, top, block_netlists, added=0, spares=None):
     cells = read_liberty(liberty)
     blocks = {}
     for path in block_netlists:
@@ -337,7 +401,7 @@ def load(netlist, liberty, top, block_netlists, added=0):
     if top not in modules:
         raise Trouble(f"{netlist} has no module {top}")
     design = Design(modules[top], cells, {name: block.module for name, block in blocks.items()})
-    scan = ScanModule(design, blocks, added)
+    scan = ScanModule(design, blocks, added, spares)
     for name, block in blocks.items():
         scan.errors[:0] = [f"{name}: {error}" for error in block.errors]
     return scan
@@ -390,7 +454,8 @@ def predict(state, held, stimulus):
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block, arguments.added)
+    spares = read_spares(arguments.spares) if arguments.spares else None
+    scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block, arguments.added, spares)
     module = scan.module
     lengths = scan.lengths()
     for index, chain in enumerate(scan.chains):
@@ -401,6 +466,8 @@ def prepare(arguments):
     print(f"flops {len(scan.flops)}, scan flops {len(scan.scan_flops)}, "
           f"on chains {sum(1 for chain in scan.chains for element in chain if element[0] == 'flop')}, "
           f"latches {len(scan.latches)}")
+    if spares is not None:
+        print(f"spares: {len(spares)} listed, {len(scan.spare_flops)} spare flops left out of the chains")
     if scan.design.unknown_masters:
         print(f"cells without a model, left out of the static checks: {sorted(scan.design.unknown_masters)}")
     for error in scan.errors:
@@ -614,7 +681,21 @@ def mutate(arguments):
     text = Path(arguments.netlist).read_text()
     scan = load(arguments.netlist, arguments.liberty, arguments.top, arguments.block)
     design = scan.design
-    if arguments.kind == "cut":
+    if arguments.kind == "unchain":
+        # A flop of chain 1 is taken off: its successor's scan input gets the
+        # flop's own, and the flop's is tied low.
+        chain = scan.chains[min(1, len(scan.chains) - 1)]
+        middle = len(chain) // 2
+        pairs = [(chain[k][1], chain[k + 1][1]) for k in list(range(middle, len(chain) - 1)) + list(range(middle))
+                 if chain[k][0] == "flop" and chain[k + 1][0] == "flop"]
+        if not pairs:
+            print("error: no flop followed by a flop on chain 1")
+            return 1
+        victim, successor = pairs[0]
+        text = replace_pin(text, successor, "SCD", pin_text(text, victim, "SCD"))
+        text = replace_pin(text, victim, "SCD", "1'b0")
+        print(f"unchain: {victim} taken off its chain, {successor} shifts from its predecessor")
+    elif arguments.kind == "cut":
         chain = scan.chains[min(1, len(scan.chains) - 1)]
         flops = [element[1] for element in chain if element[0] == "flop"]
         if not flops:
@@ -654,13 +735,24 @@ def mutate(arguments):
     return 0
 
 
+def pin_text(text, instance, pin):
+    declaration = re.compile(r"^\s*[A-Za-z_][A-Za-z0-9_$]*\s+" + re.escape(instance) + r"\s*\(", re.M)
+    match = declaration.search(text)
+    if match is None:
+        raise Trouble(f"instance {instance} not found in the netlist text")
+    found = re.search(r"\." + pin + r"\s*\(([^()]*)\)", text[match.start():text.find(";", match.end())])
+    if found is None:
+        raise Trouble(f"pin {pin} of {instance} not found in the netlist text")
+    return found.group(1)
+
+
 def replace_pin(text, instance, pin, value):
     declaration = re.compile(r"^\s*[A-Za-z_][A-Za-z0-9_$]*\s+" + re.escape(instance) + r"\s*\(", re.M)
     match = declaration.search(text)
     if match is None:
         raise Trouble(f"instance {instance} not found in the netlist text")
     start, end = match.start(), text.find(";", match.end())
-    body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({value})", text[start:end], count=1)
+    body, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", lambda _: f".{pin}({value})", text[start:end], count=1)
     if not count:
         raise Trouble(f"pin {pin} of {instance} not found in the netlist text")
     return text[:start] + body + text[end:]
@@ -679,7 +771,8 @@ def main():
     commands.choices["prepare"].add_argument("--keep-going", action="store_true")
     commands.choices["prepare"].add_argument("--added", type=int, default=0,
                                              help="flops of each clock that an ECO adds to one chain")
-    commands.choices["mutate"].add_argument("--kind", choices=("cut", "bypass"), required=True)
+    commands.choices["prepare"].add_argument("--spares", help="spare list; its spare_c* cells are on no chain")
+    commands.choices["mutate"].add_argument("--kind", choices=("cut", "bypass", "unchain"), required=True)
     commands.choices["mutate"].add_argument("--block", action="append", default=[])
     commands.choices["mutate"].add_argument("--output", required=True)
     commands.add_parser("compare").add_argument("--out", required=True)

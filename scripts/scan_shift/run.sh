@@ -1,20 +1,31 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed level. Usage: run.sh [--self-test] LEVEL
+# Scan shift simulation of a placed level. Usage: run.sh [--self-test] [--spares LIST] LEVEL
 # nlm_top_eco is release 1.2's ECO top, whose new flops shift as one segment
-# of each clock.
+# of each clock. nlm_top_spares is that top with spare cells, which are on no
+# chain and are checked against their list (build/nlm_top_spares/spares.txt
+# unless --spares names another).
 set -uo pipefail
 
 self_test=0
-if [ "${1:-}" = --self-test ]; then
-  self_test=1
-  shift
-fi
+spare_list=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) self_test=1; shift ;;
+    --spares) [ $# -ge 2 ] || { echo "usage: --spares needs a file" >&2; exit 2; }; spare_list=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
 level=${1:-}
+usage="usage: $0 [--self-test] [--spares LIST] nlm_tile|nlm_top|nlm_top_eco|nlm_top_spares"
 case $level in
-  nlm_tile|nlm_top|nlm_top_eco) ;;
-  "") [ $self_test = 1 ] && level=nlm_tile || { echo "usage: $0 [--self-test] nlm_tile|nlm_top|nlm_top_eco" >&2; exit 2; } ;;
+  nlm_tile|nlm_top|nlm_top_eco|nlm_top_spares) ;;
+  "") [ $self_test = 1 ] && level=nlm_tile || { echo "$usage" >&2; exit 2; } ;;
   *) echo "scan_shift $level: FAIL, unknown level"; exit 2 ;;
 esac
+if [ -n "$spare_list" ] && [ "$level" != nlm_top_spares ]; then
+  echo "$usage" >&2
+  exit 2
+fi
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/scan_shift
@@ -55,7 +66,7 @@ fi
 # out. Stages are taken in the order that flow/run.sh runs them.
 stages_of() {
   local order
-  [ "$1" = nlm_top_eco ] && { echo final; return; }
+  case $1 in nlm_top_eco|nlm_top_spares) echo final; return ;; esac
   order=$(sed -n "s/^ *$1) *stages=\"\(.*\)\" *;;.*/\1/p" flow/run.sh)
   [ -n "$order" ] || order=$(ls build/$1/*.odb 2>/dev/null | xargs -n1 basename | sed 's/\.odb$//' | sort -n)
   echo "$order" | tr ' ' '\n' | tac
@@ -85,6 +96,14 @@ blocks=()
 top=${level%_eco}
 added=0
 [ "$level" = nlm_top_eco ] && added=4
+spares=()
+if [ "$level" = nlm_top_spares ]; then
+  top=nlm_top
+  added=4
+  spare_list=${spare_list:-build/nlm_top_spares/spares.txt}
+  [ -f "$spare_list" ] || fail "no spare list at $spare_list"
+  spares=(--spares "$spare_list")
+fi
 if [ "$top" = nlm_top ]; then
   mkdir -p "$checks/nlm_tile/scan_shift"
   write_netlist nlm_tile "$checks/nlm_tile/scan_shift/netlist.v" > /dev/null 2> "$work/netlist.err" \
@@ -99,7 +118,7 @@ check_netlist() {
   local sources=("$cells" "$here/clock_gates.v")
   mkdir -p "$folder"
   python3 "$here/chains.py" prepare --netlist "$netlist" --liberty "$liberty" --top "$top" \
-    "${blocks[@]}" --added $added --out "$folder" $keep > "$folder/prepare.log" 2>&1
+    "${blocks[@]}" "${spares[@]}" --added $added --out "$folder" $keep > "$folder/prepare.log" 2>&1
   local status=$?
   cat "$folder/prepare.log"
   [ $status = 0 ] || return 1
@@ -127,7 +146,8 @@ if [ $self_test = 0 ]; then
   cat "$log"
   lengths=$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' "$log" | paste -sd, -)
   if [ $status = 0 ]; then
-    echo "scan_shift $level: PASS, chains of $lengths flops in $stage shift exactly, $(( $(date +%s) - start )) s"
+    spared=$(sed -n 's/^spares: [0-9]* listed, \([0-9]*\) spare flops.*/, \1 spare flops off the chains as listed/p' "$log")
+    echo "scan_shift $level: PASS, chains of $lengths flops in $stage shift exactly$spared, $(( $(date +%s) - start )) s"
   else
     reason=$(grep -m1 -E '^(error|chain [0-9]+ \([0-9]+ flops\):.*wrong)' "$log")
     echo "scan_shift $level: FAIL, ${reason:-see $log}"
@@ -161,17 +181,38 @@ cat "$bad/cut_mutate.log" "$bad/cut.log" "$bad/bypass_mutate.log" "$bad/bypass.l
 balance_caught=none
 if [ $added -gt 0 ]; then
   python3 "$here/chains.py" prepare --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
-    "${blocks[@]}" --added $((added - 1)) --out "$bad/balance" > "$bad/balance.log" 2>&1
+    "${blocks[@]}" "${spares[@]}" --added $((added - 1)) --out "$bad/balance" > "$bad/balance.log" 2>&1
   balance_caught=$([ $? != 0 ] && grep -m1 'own flops, expected' "$bad/balance.log")
   cat "$bad/balance.log"
+fi
+
+# With spares, a logic flop taken off its chain must still be found, and a
+# spare list that lacks one of the spare flops must fail.
+unchain_caught=none
+list_caught=none
+if [ ${#spares[@]} -gt 0 ]; then
+  python3 "$here/chains.py" mutate --kind unchain --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
+    "${blocks[@]}" --output "$bad/unchain.v" > "$bad/unchain_mutate.log" 2>&1 || fail "self-test: $(cat "$bad/unchain_mutate.log")"
+  check_netlist "$bad/unchain.v" "$bad/unchain" > "$bad/unchain.log" 2>&1
+  unchain_caught=$([ $? != 0 ] && grep -m1 'scan flops are on no chain' "$bad/unchain.log")
+  short_list=$bad/spares_short.txt
+  dropped=$(awk '$1 ~ /^spare_c[0-9]+_flop_/ {print $1}' "$spare_list" | tail -1)
+  [ -n "$dropped" ] || fail "self-test: $spare_list lists no spare_cNN_flop_ line"
+  awk -v dropped="$dropped" '$1 != dropped' "$spare_list" > "$short_list"
+  python3 "$here/chains.py" prepare --netlist "$work/netlist.v" --liberty "$liberty" --top "$top" \
+    "${blocks[@]}" --spares "$short_list" --added $added --out "$bad/spare_list" > "$bad/spare_list.log" 2>&1
+  list_caught=$([ $? != 0 ] && grep -m1 'spare flops in the netlist' "$bad/spare_list.log")
+  cat "$bad/unchain_mutate.log" "$bad/unchain.log"
+  echo "spare list without $dropped:"
+  cat "$bad/spare_list.log"
 fi
 
 cut_caught=$(grep -m1 'broken after' "$bad/cut.log")
 bypass_caught=$(grep -m1 -E 'chain [0-9]+ \([0-9]+ flops\):.*bits wrong' "$bad/bypass.log")
 if [ $cut_status != 0 ] && [ -n "$cut_caught" ] && [ $bypass_status != 0 ] && [ -n "$bypass_caught" ] \
-   && [ -n "$balance_caught" ]; then
-  echo "scan_shift self-test $level: PASS, the cut chain and the missing test_mode bypass$([ $added -gt 0 ] && echo ' and a smaller ECO allowance') fail the check, $(( $(date +%s) - start )) s"
+   && [ -n "$balance_caught" ] && [ -n "$unchain_caught" ] && [ -n "$list_caught" ]; then
+  echo "scan_shift self-test $level: PASS, the cut chain and the missing test_mode bypass$([ $added -gt 0 ] && echo ' and a smaller ECO allowance')$([ ${#spares[@]} -gt 0 ] && echo ', a flop off its chain and a short spare list') fail the check, $(( $(date +%s) - start )) s"
   exit 0
 fi
-echo "scan_shift self-test $level: FAIL, a bad netlist passed (cut status $cut_status, bypass status $bypass_status)"
+echo "scan_shift self-test $level: FAIL, a bad netlist passed (cut status $cut_status, bypass status $bypass_status$([ ${#spares[@]} -gt 0 ] && echo ", unchain '${unchain_caught:-}', spare list '${list_caught:-}'"))"
 exit 1
