@@ -295,3 +295,82 @@ report and a four-state start, and found them sound.
      - sign-off's constrained, exceptions and slack checks of the ECO top,
        and the gate-level runs of the window cases on its final netlist,
        passed in record 021
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the top as an ECO on release 1.2's routed
+top, and gives the tile a testbench of its own. The change was reviewed on
+its own, against the released documents, flow, ECO script, sign-off
+configurations, our own check scripts, the tile's RTL and the reference
+model. The reviewer also found sound: tied clock and data pins need no
+constraint or crossing entry, equivalence needs no entry for spares, tie nets
+are driven by diffusion so antennas do not rise, the four-state check judges
+control outputs only, the hierarchy clock-tree check takes registers by their
+clock so tied flops are not counted, and both recorded tile survivors can be
+killed by a tile bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR16
+     - The frozen check lists every instance with a clock pin and its
+       driver. A spare flop with its clock pin on a tie cell counts as an
+       added clock-tree sink, so with ``clock_tree`` kept the top with
+       spares fails sign-off.
+     - serious
+     - ``spare_c*`` under ``[frozen]`` ``except`` with its reason, and the
+       clock tree kept for every released cell.
+     - the frozen check of ``nlm_top_spares`` in the release run
+   * - DR17
+     - The scan-shift check and the floorplan and scan-target check collect
+       every scan flop and fail on one that is on no chain or whose scan
+       enable does not follow ``scan_en``. Spare flops are off chain with
+       their scan enable tied low, so ``make signoff`` fails, and the
+       specification's rule that every flop is on a chain no longer holds.
+     - serious
+     - Both checks leave out ``spare_c*`` by name and check their count
+       against the spare list. The specification and the integration notes
+       say that spares are off chain.
+     - scan shift on the top with spares, and each check seen to fail on a
+       logic flop taken off its chain and on a spare list that disagrees
+   * - DR18
+     - A configuration has one bench. A second tile bench would count for
+       coverage and mutants but not at a release, so the two survivors would
+       stay listed at ``make release``, and replacing the bench moves the
+       tile's power, and each tile copy's power at the top, onto the new
+       bench's workload.
+     - serious
+     - The tile bench replaces the top's bench in the tile's configuration
+       and carries a workload at one block every nine cycles on image data.
+     - the tile's sign-off (bench, coverage, mutants, power) in the release
+       run
+   * - DR19
+     - "Chain inputs at their extremes" has no expected value: the tile adds
+       the chain fields modulo their widths, while the model asserts that
+       the sums fit, so an all-ones word stops the model and wraps in the
+       RTL.
+     - minor
+     - The extremes are the largest words that the specification's sums
+       allow at each tile position.
+     - the tile bench's ``blocks`` runs at each ``tile_id``, whose largest
+       words reach the specification's bounds at ``u_tile3``
+   * - DR20
+     - Each cluster ties about 30 pins low and 2 high, so with a fanout of 8
+       it needs about 5 tie cells, and the 150 um rule over a strip of about
+       151 um needs more clusters than the first estimate, more again with a
+       Manhattan distance. Goals set from that estimate would fail, and new
+       wires beside the worst path cost release 1.2 0.046 ns.
+     - serious
+     - The distance is stated (Manhattan, from a register's centre to the
+       mean of its cluster's cell centres), and the cluster count and the
+       goals follow from the map that the script chooses before the run. One repair round of at most 10 cells is
+       allowed and counted apart from the spares.
+     - the frozen goals and the table of the twenty worst paths before and
+       after, in the release run

@@ -225,7 +225,10 @@ straight through, so that shifting never resets a register. These are the only
 two timed combinations, and a capture cycle has no SDC of its own. The
 memories' BIST ports are tied to 0 inside the block.
 
-Every flop is on a chain. Chain ``k`` of 0 to 3 runs on ``clk`` through chain
+Every flop of the logic is on a chain. The top's spare flops (release 1.3)
+are on none: their scan enable, scan input, data and clock pins are tied low
+and their reset high, and a metal-only change that uses one puts it on a
+chain (*NLM filter physical design*, section Spare cells). Chain ``k`` of 0 to 3 runs on ``clk`` through chain
 ``k`` of each tile from ``u_tile0`` to ``u_tile3`` (1,029 or 1,030 flops in
 each) and ends with a segment of the top's own flops.
 

@@ -724,6 +724,135 @@ The figures against release 1.1, which sign-off's ``[frozen]`` check and
 goals of ``signoff/nlm_top_eco.toml`` also judge, are in the run record of
 release 1.2.
 
+Spare cells
+-----------
+
+Release 1.3 puts spare cells into the top's base layers, so that a later
+logic fix can be made by rewiring metal only. ``spares/spares.tcl`` adds
+them as an ECO on release 1.2's routed top, ``build/nlm_top_eco/final.odb``,
+which stays as it was. The top with spares (``build/nlm_top_spares/final``)
+is the frozen base for later metal-only changes. No released cell moves,
+and the logic and the registers are release 1.2's.
+
+The tile has no spares. It fills 57.89% of its core against a ceiling of
+58%, so spares there would need a larger tile outline and a new tile
+hand-off (LEF, Liberty and four instances in the top). This stays open.
+
+Mix
+~~~
+
+A cluster holds the functions that the top's own logic uses most, at drive 1
+or 2. The counts are those of release 1.2's final netlist, buffers and ties
+left out:
+
+===============  =======  =============  ==================================
+function         cells    spare cell     in a cluster
+===============  =======  =============  ==================================
+scan flop        3,041    sdfrbpq_1      2
+NAND2            2,162    nand2_1        2
+inverter         1,734    inv_1          2
+O21AI            1,569    o21ai_1        1
+NOR2             1,274    nor2_1         2
+A21OI            1,269    a21oi_1        1
+NAND3            573      --             --
+XNOR2            519      xnor2_1        1
+A22OI            414      --             --
+XOR2             193      --             --
+MUX2             141      mux2_1         1
+buffer           --       buf_2          1
+===============  =======  =============  ==================================
+
+XNOR2 takes the place of XOR2, which the top uses a third as often (an
+inverter on either side makes one from the other). NAND3 and A22OI can be
+built from the NAND2s and the A21OI. The 13 spares tie 30 input pins low
+(data, select, scan-in, scan-enable and clock pins) and 2 high (the flops'
+``RESET_B``), so with at most 8 pins a tie cell (the kit's fanout limit) a
+cluster has four ``tielo`` and one ``tiehi``: 18 cells and 263 um2.
+
+Placement
+~~~~~~~~~
+
+Every register of the top's logic must have a cluster within 150 um of it,
+counted as the Manhattan distance from the register's centre to the mean of
+the cluster's cell centres. The script chooses the clusters by query from
+the placement:
+
+#. With the fill taken out, the gaps between released cells in each row are
+   the free sites.
+#. A site is tried every 24 um along every second row. Each cell of the
+   cluster, widest first, takes the free place nearest to the site within
+   70 um, outside a band of 20 um over each memory's pin edge. A site counts
+   only where the whole cluster fits. The limit is wide because gaps as wide
+   as a scan flop (16.8 um) are rare where the feeders sit, at about 80%
+   local utilization over the line buffers.
+#. The registers that each site's cluster reaches are counted, and a greedy
+   cover takes the site that reaches the most registers still uncovered,
+   until all 3,041 are covered. A site whose registers the others all reach
+   is then dropped.
+#. A cluster may serve at most 200 registers (one spare flop for every 100);
+   the busiest one over that would be split. In release 1.3 none was.
+#. Clusters are numbered ``c01`` to ``c37`` from west to east, and each is
+   fitted for good on the gaps that the clusters before it left.
+
+The cover needs 37 clusters, against the plan's estimate of about 24: along
+the strip a Manhattan reach of 150 um spans only about 140 um of it, and
+the margins and the east end need their own. The 37 clusters hold 481 spares
+and 185 tie cells, 666 cells and 9,734 um2, which is 4.4% of the top's
+15,296 synthesized cells and 2.5% of its cell area. The nearest cluster of
+the worst-placed register lies 149.8 um away, and the farthest spare
+77.8 um from its cluster's centre. ``runs/nlm_top_spares.png`` shows the
+map, and the spare list gives every cell's place.
+
+Ties and route
+~~~~~~~~~~~~~~
+
+Each input pin goes to the nearest tie cell of its own cluster with room,
+never to a rail and never to a released net. The outputs stay open. A spare
+flop's clock pin is tied low, so no spare loads the clock tree, and spares
+are on no scan chain and in no timing path.
+
+Only the tie nets are new, and only they are routed. Each gets guides on
+Metal1 to Metal3 over the box of its pins' cells grown by 2 um, and the
+detailed router routes them among the kept wires. The plan asked for Metal1
+and Metal2 alone, but Metal1 is the cells' own layer and Metal2 runs
+upright, so each sideways hop takes Metal3, and the router cannot be held
+to fewer layers on a routed database (it stops with DRT-0415 on every
+released net). The router still moved the wires of some released nets near
+the ties, and took a few tie nets above Metal3. The figures are in the run
+record.
+
+The fill is placed again before the route, and the database, netlist, DEF,
+SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
+(``spares.txt``: instance, cell, lower-left corner in um, cluster). One
+repair round of at most 10 cells, counted apart, is allowed when the ECO's
+own extraction misses setup or hold, but none was needed.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change starts from ``build/nlm_top_spares/final.odb``, keeps
+every cell and the fill in place, and changes only connections. Its own
+sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table
+against the top with spares. For a gate:
+
+#. Take the nearest spare of the function from the spare list.
+#. In OpenROAD, ``read_db``, then ``global_route -start_incremental``.
+#. Take each used input off its tie net (``$iterm disconnect``) and connect
+   it and the output to the change's nets (``$iterm connect``).
+#. ``odb::dbWire_destroy`` the wire of every net whose pins changed,
+   ``global_route -end_incremental``, then ``detailed_route``.
+#. Extract, time both modes at both corners, and write the views as the
+   ECO's ``final.tcl`` does.
+
+A spare flop also joins the clock tree and a scan chain. Its ``CLK`` goes
+to the nearest leaf net of its region's register tree that has fewer than
+8 sinks, and its ``RESET_B`` to the reset net of a nearby register on the
+same reset. It is spliced into the chain ahead of a nearby scan flop of the
+same clock (its ``SCD`` takes that flop's ``SCD`` net, its ``Q`` drives that
+flop's ``SCD``, and its ``SCE`` takes that flop's ``SCE`` net). A used spare
+is renamed to a logic name and taken off the spare list, since our scan
+checks leave out ``spare_c*`` and compare their count with the list.
+
 Results
 -------
 

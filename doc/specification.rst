@@ -280,7 +280,10 @@ reset in the same cycle. Every ``reset_sync`` passes its raw input straight
 through when ``test_mode`` is 1, so that scan shift never resets a register.
 
 In ``func`` both clocks run at speed with ``scan_en`` and ``test_mode`` at 0. In
-``shift`` both run at 25 MHz with both at 1. Every flop is a scan flop. Chains
+``shift`` both run at 25 MHz with both at 1. Every flop of the logic is a scan
+flop on a chain. The spare flops that release 1.3 adds to the top are scan
+flops on no chain, with every input tied (*NLM filter physical design*,
+section Spare cells). Chains
 stay in one clock domain and never end on a synchronizer's first stage. The
 tile has four chains, which the top connects in series from ``u_tile0`` to
 ``u_tile3`` ahead of its own ``clk`` segments, and the top has one more chain for

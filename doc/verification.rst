@@ -296,13 +296,223 @@ of a transfer and both together during one. The compute copy may only change
 to a whole set that a commit accepted. A smoke bench of the top
 (``tb/unit/run_top.sh``) is run by hand only.
 
+Tile sign-off bench
+-------------------
+
+``nlm_tile_tb`` (``tb/nlm_tile_tb.sv``) is the tile's sign-off bench, named in
+``designs/nlm_tile.json``. It drives a single ``nlm_tile`` through its ports.
+Like the top-level bench, it was written from the *NLM speckle filter
+specification* (Column bus, Tile, Return path) and the *NLM filter
+interface*, and it overrides no parameter, reads no internal signal and
+writes no file. Unlike the top, it can drive what the column feeder never
+does: ``col_in_first`` without ``col_in_valid``, gaps of any length, every
+``tile_id``, chain inputs up to the largest sums and a reset with the clock
+stopped.
+
+What it drives
+~~~~~~~~~~~~~~
+
+Blocks come from four files of ``model/make_cases.py``, each block with its
+seven beats, its shift and the nine chain words that each ``tile_id`` adds
+for it:
+
+===========================  ===========================================================
+file                         blocks
+===========================  ===========================================================
+``tile_blocks.hex``          35 windows of the case images, edges included, and 13
+                             extremes (black, white, checkerboards, an impulse)
+``tile_bench_shifts.hex``    three image windows, each at shifts 0 to 15, with short,
+                             middle and long distances
+``tile_bench_workload.hex``  128 blocks of the 64x32 workload frame, pass one (shift 4)
+                             and pass two (shift 5) in turn
+``tile_bench_limits.hex``    the white window at shifts 0 and 13 and one image window,
+                             with the words that each ``tile_id`` must send when its
+                             chain input is the largest
+===========================  ===========================================================
+
+The largest chain input of ``tile_id = t`` is the sum of the ``6t`` lanes west
+of it at their largest: a weighted sum of ``6t * 1023 * 255``, a weight sum of
+``6t * 1023`` and a largest weight of 1023 (all zero for ``tile_id`` 0, whose
+input the top ties to zero). For ``tile_id`` 3 this is 4,695,570 and 18,414,
+and the white window then brings ``chain_out_data`` to exactly 6,260,760 and
+24,552, the bounds in the specification's sum widths. Other chain inputs are
+zero, the largest word, or random below it in each field, changing every
+cycle. Words above these sums are never sent, since the model rejects them
+and the RTL wraps.
+
+Outside the workload run, ``col_in_data`` and ``col_in_shift`` carry random
+values between blocks, and so does ``col_in_shift`` on beats 1 to 6.
+``ret_in_data`` is random in every cycle. ``scan_en`` and ``scan_in`` stay
+at 0.
+
+How it checks
+~~~~~~~~~~~~~
+
+The bench plans a whole run first, one entry a cycle, and works out the
+expected outputs from the plan. Inputs change a quarter period after the
+rising edge, and the outputs are judged a quarter period after the falling
+edge of every cycle:
+
+- ``col_out_data`` and ``col_out_shift`` equal ``col_in`` two cycles before,
+  in reset as well.
+- ``col_out_valid`` and ``col_out_first`` equal ``col_in`` two cycles before
+  while the tile is out of reset, and are 0 otherwise.
+- ``chain_out_data`` equals ``chain_in_data`` two cycles before plus the
+  tile's own word, with the sums added and the larger largest weight, as the
+  model's ``combine_chain_words`` does. The own word of pixel ``p`` is due in
+  cycle ``T + 32 + p`` for a block whose beat 0 was on ``col_in`` in cycle
+  ``T``, and is zero in every other cycle. Before the run starts, the bench
+  checks its own sum against the model's words for the largest inputs.
+- ``ret_out_data`` equals ``ret_in_data`` in the same cycle.
+
+A run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the first error. It
+also fails when no chain word of a block, or none outside blocks, was
+checked, or when the run did not reach what it was written for, such as fewer than 500 cycles with
+``col_in_first`` alone in ``first`` or too few flags cleared with the clock
+stopped in ``clock_stop``. A watchdog on simulated time ends a run that does
+not finish. A missing, short or overlong vector file fails the run.
+
+Where the documents are open, the bench reads them as follows.
+
+- The tile's reset is ``rst_n`` through a two-stage synchronizer. It acts as
+  soon as ``rst_n`` falls, and lets go on the second rising edge with
+  ``rst_n`` high. The first block after a reset therefore puts beat 0 on
+  ``col_in`` in the cycle after that edge, which the bench takes as the first
+  cycle after the reset. With ``test_mode`` at 1 (and ``scan_en`` at 0, as in
+  a capture cycle) the synchronizer is bypassed, and a block may start in the
+  cycle in which ``rst_n`` rises.
+- A block is dropped when ``rst_n`` falls before its last word has left, and
+  so is what it would have added. ``chain_out_data`` is not judged for the
+  cycle in which ``rst_n`` falls and the two after it, since words already
+  in the lane sum may still leave. From then on the tile must add zero until
+  the next block, in reset as well.
+- ``col_in_valid`` and ``col_in_first`` are ignored while the tile is in
+  reset, so the bench drives them at random then.
+- The interface does not forbid stopping ``clk``, and an asynchronous reset
+  must act without an edge. With the clock stopped, ``rst_n`` falling must
+  clear ``col_out_valid`` and ``col_out_first`` at once.
+- ``tile_id`` is tied at the top. The bench changes it only while ``rst_n``
+  is low.
+
+Runs
+~~~~
+
+The sign-off command adds ``+period_ns`` to each run. Together the eight
+runs take 21,633 cycles and about 0.5 s of processor time on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - plusargs
+     - what it drives
+   * - ``+test=workload``
+     - The tile as ``u_tile0`` in the top: ``tile_id`` 0, chain input zero,
+       the workload blocks twice over, one every nine cycles (256 blocks),
+       with shift 4 and 5 in turn. ``ret_in_data`` carries the four tiles'
+       sum of each pixel in cycle ``T + 39 + p``. Between blocks
+       ``col_in_data`` holds the last beat and ``col_in_shift`` is 0.
+       2,372 cycles.
+   * - ``+test=blocks +tile_id=N +seed=M``, for ``N`` = 0 to 3
+     - Every block of the image, shift and limit files back to back (99
+       blocks), then shuffled with gaps of 9 to 68 cycles and ``col_in_first``
+       alone in about one idle cycle in six, then a reset with two blocks in
+       flight and twelve blocks from the first cycle after it. The chain
+       input mode changes every block, and the limit blocks meet the largest
+       input. About 2,700 cycles each.
+   * - ``+test=first +seed=5``
+     - ``col_in_first`` without ``col_in_valid`` in every idle cycle between
+       two blocks for gaps of 9 to 26, once at every fourth distance from 7
+       to 47 cycles after a block, for 25 cycles in a row, in the first cycle after a reset and in
+       the cycle before a block. This is done for each ``tile_id``, which
+       changes through a reset. 907 cycles carry the flag alone.
+   * - ``+test=resets +seed=6``
+     - ``rst_n`` alone for 4 to 7 cycles, falling 0 to 47 cycles after beat 0
+       of a block that follows another by nine cycles, with noise on the
+       column bus in reset, a new ``tile_id`` and two blocks from the first
+       cycle after it. Then four resets with ``test_mode`` at 1, each
+       followed by a block in the cycle in which ``rst_n`` rises, and a
+       return to ``test_mode`` 0 through another reset.
+   * - ``+test=clock_stop +seed=7``
+     - Eight times, the clock stops for 3 to 10 periods during a pair of
+       blocks, ``rst_n`` falls one period into the stop, and the flags,
+       ``col_out_data`` and ``chain_out_data`` are judged one period later,
+       still with no edge. Five stops catch ``col_out_valid`` high and two
+       catch ``col_out_first`` high. ``rst_n`` stays low for four cycles
+       after the clock restarts, and two blocks follow from the first cycle
+       after the reset.
+
+Workload for power
+~~~~~~~~~~~~~~~~~~
+
+Sign-off takes the tile's power from the run named ``workload``, so no
+``[power]`` entry is needed. On the routed tile this run reads 47.3 mW at the
+typical corner, against 44.3 mW from the top's workload in release 1.2. The
+top's run carried a block in about 82% of its slots (7,168 blocks in
+78,189 cycles), and ours carries one in every slot. A copy of the bench with
+an idle slot after every fifth block (83% of slots) read 43.7 mW, so the
+difference comes from the idle slots.
+
+Results
+~~~~~~~
+
+The figures come from the sign-off command's function, gate-level and power
+checks on the current RTL and the routed tile in ``build/nlm_tile``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - tile sign-off bench
+     - top's bench, release 1.2
+   * - bench runs on the RTL
+     - 8 of 8 pass, 0.49 s
+     - 12 of 12 pass
+   * - coverage, lines / branches
+     - 100% (142 of 142) / 100% (46 of 46)
+     - 100% / 97.9%
+   * - mutants, all / control
+     - 30 of 30 / 20 of 20
+     - 28 of 30 / 19 of 20
+   * - gate-level simulation
+     - 16 of 16 items
+     - 24 of 24 items
+   * - tile power, typical corner
+     - 47.3 mW
+     - 44.3 mW
+
+The ``test_mode`` arm of ``reset_sync``, which the top never reached, is now
+covered. The three tile mutants that survived the top's bench are caught. A
+block start on ``col_in_first`` alone (``rtl/tile/nlm_tile.sv:85``) fails
+``first`` and the ``blocks`` runs. The lane sum enabled outside a block
+(line 254) adds a nonzero word in the cycle after a block's last word, and
+after a reset in mid-block, which every run judges. ``col_out_valid`` never
+reset (line 67) stays high until the next edge, which ``resets`` sees half a
+period after ``rst_n`` falls and ``clock_stop`` sees with the clock
+stopped.
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Scan. ``scan_en`` stays at 0 and ``scan_out`` is not judged, because the
+  final netlist carries chains that the RTL does not.
+- Four tiles in a row. The column bus and chain between tiles are tested by
+  the top-level bench and by the unit bench.
+- Blocks closer than nine cycles apart, ``col_in_valid`` without a block and
+  a gap inside a block's seven beats. The specification allows none of them.
+- ``rst_n`` rising with the clock stopped, and ``tile_id`` changing outside
+  reset.
+- Cell delays. Like every gate-level run, the bench runs without them.
+
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutant checks run the twelve runs above
-on the RTL of each level. The tile has no bench of its own there. It is
-tested where it stands, inside the top, and its figures count its own RTL
-only. The figures are in the results table below.
+The sign-off command's coverage and mutant checks run each level's bench on
+its RTL. Up to release 1.2 the tile had no bench of its own there and was
+tested where it stands, inside the top, with its figures counting its own
+RTL only. From release 1.3 the tile's configuration runs the tile sign-off
+bench above. The figures are in the results table below.
 
 The figures come from the release run of record 020 at both levels, on the
 RTL after the changes F1 and F2 (*NLM filter design review*).
@@ -312,7 +522,10 @@ Mutants that survive
 
 The stalls in the middle of odd rows (``stalls``) catch the mutant that never
 holds back the two columns of a block before a pause (``defer`` stuck at 0 in
-the overlap average). Six mutants still pass every run. To look for anything else they
+the overlap average). Three mutants of the top still pass every run, and
+until release 1.3 three of the tile did too. The tile sign-off bench catches
+those three (``first`` catches line 85, ``clock_stop`` lines 254 and 67), so
+they are no longer listed (record 022). To look for anything else they
 might change, a copy of the bench that prints every input and output transfer
 was built against the design files of the mutant runs. Shuffled sequences of
 all case frames (222 global rows) were sent with and without input gaps, with
@@ -346,23 +559,6 @@ documents require and these mutants break.
        (``rtl/top/column_feeder.sv:184``)
      - A tile starts a block only on ``col_in_valid`` and ``col_in_first``
        together, so a first flag in an idle or disabled slot is ignored.
-   * - a tile that starts a block on ``col_in_first`` alone
-       (``rtl/tile/nlm_tile.sv:85``)
-     - This is the same guard from the other side. The feeder never raises
-       ``col_in_first`` without ``col_in_valid``, and only the feeder drives the
-       tiles, so a top-level bench cannot reach it. The tile unit bench always
-       drives the two flags together, so it does not reach it either. A tile
-       bench that drives them apart would.
-   * - lane sum enabled outside a block (``rtl/tile/nlm_tile.sv:254``)
-     - The lane products must already be zero outside a block. Frames with a pass
-       off right after power-on, after a reset in every cycle of a period and
-       after a long idle all come out exact, and they would not if a tile added
-       anything in those slots.
-   * - ``col_out_valid`` without reset (``rtl/tile/nlm_tile.sv:67``)
-     - The flop is loaded on every ``clk`` edge from the tile's reset input
-       register. ``rst_n`` lasts at least four ``clk`` cycles with the clock
-       running, so the flop is 0 long before the release. Only a clock stopped
-       during reset, which the interface does not allow, would leave it set.
 
 Each of these is listed in ``signoff/pending``.
 
@@ -370,8 +566,9 @@ Netlists
 --------
 
 Gate-level simulation
-    Sign-off runs the twelve runs on the synthesized netlist (``1_synth``)
-    and on the final one (``13_final``) of each level, each from three random
+    Sign-off runs each level's bench (the twelve runs at the top, and from
+    release 1.3 the tile bench's eight at the tile) on the synthesized
+    netlist (``1_synth``) and on the final one (``13_final``) of each level, each from three random
     starts and from all ones. Cells come from Liberty with no delay. At the
     top the tiles are simulated as their RTL, so sign-off simulates the
     tile's netlist only in the tile's own run. A random start is what found
