@@ -14,7 +14,18 @@ filter physical design*.
 Status
 ------
 
-The top handed off is release 1.2's: ``build/nlm_top_eco/final``, the
+From release 1.3 the top handed off is the top with spares,
+``build/nlm_top_spares/final``: release 1.2's top with 37 clusters of spare
+cells in its base layers and no other change to its logic, registers, ports,
+pins or placement. ``make handoff`` writes its views into
+``build/handoff/nlm_top/`` with the spare list ``nlm_top.spares.txt`` (one
+line a cell: instance, cell, lower-left corner in um, cluster). Spares are
+described in *NLM filter physical design*, section Spare cells, with the way
+a metal-only change uses them. Release 1.3's release run has not been made
+yet, so the figures below are release 1.2's, and the trials of the top with
+spares are in record 022.
+
+Up to release 1.3 the top handed off was release 1.2's: ``build/nlm_top_eco/final``, the
 format error ECO on release 1.1's routed top, beside the unchanged tile. The
 release run of release 1.2 (record 021) built the tile, release 1.1's top
 and the ECO from a clean clone with one ``make signoff`` on commit 3ff91b8,

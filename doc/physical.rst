@@ -818,8 +818,8 @@ and Metal2 alone, but Metal1 is the cells' own layer and Metal2 runs
 upright, so each sideways hop takes Metal3, and the router cannot be held
 to fewer layers on a routed database (it stops with DRT-0415 on every
 released net). The router still moved the wires of some released nets near
-the ties, and took a few tie nets above Metal3. The figures are in the run
-record.
+the ties, and took 19 of the 185 tie nets above Metal3 or out of their box
+(record 022).
 
 The fill is placed again before the route, and the database, netlist, DEF,
 SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
