@@ -67,11 +67,14 @@ Flat timing
 
 One ``sta`` session holds one corner and one mode. It reads the standard cells'
 and the memory's Liberty for the corner, both levels' ``layout/final.v`` from
-sign-off and links ``nlm_top``. The top's SPEF is read, and the tile's SPEF
-once for each instance with ``-path u_tileK``. Then the top's SDC of the mode
-is read with the tree marked as built, and the SPEF files are read once more,
+sign-off and links ``nlm_top``. The top's SPEF is read, then the top's SDC
+of the mode with the tree marked as built, and the top's SPEF once more,
 because a load set after ``read_spef`` is timed wrongly until the SPEF is read
-again. Sign-off reads its files in the same order. The corners are
+again. Sign-off reads its files in the same order. The tile's SPEF is then
+read once for each instance with ``-path u_tileK``. Read twice, as a first
+form of this order did, it made the paths at the tile pins up to 0.6 ns
+slower than through the tile's Liberty views, and the hand-off's comparison
+of the two failed on 29 pin groups. The corners are
 ``slow_1p08V_125C`` and ``fast_1p32V_m40C``. The kit has no fast view of the
 memory at -40 C, so its ``fast_1p32V_m55C`` view stands in.
 
@@ -116,7 +119,8 @@ arrived 70 ps earlier than sign-off's once the parasitics were read, and input
 paths came out up to 73 ps better than at sign-off. On ``s_axis_tvalid`` at
 slow the flat check read +0.153 ns where sign-off read +0.079 ns.
 
-The session now reads the SDC between the two reads of the parasitics. While
+The session now reads the SDC between the two reads of the top's
+parasitics. While
 the SDC is read, ``sta::all_registers`` returns only the registers of the top
 itself (neither inside a tile nor a memory), which is the command the helper
 finds its registers with. The check then writes the constraints as read to

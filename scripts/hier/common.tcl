@@ -183,10 +183,12 @@ proc hier::require {paths} {
 # Flat session
 # Both levels' final netlists are linked under the top, each tile instance
 # gets the tile's parasitics under its own path, and the top's SDC of the mode
-# is read with the tree marked as built. As in sign-off, the parasitics are
-# read before the SDC, so that the port budgets count from the clock arrivals
-# of the layout, and again after it, because a load set after read_spef is
-# timed wrongly until the SPEF is read again.
+# is read with the tree marked as built. As in sign-off, the top's
+# parasitics are read before the SDC, so that the port budgets count from the
+# clock arrivals of the layout, and again after it, because a load set after
+# read_spef is timed wrongly until the SPEF is read again. The tiles' are
+# read once, after the SDC: read twice, a tile's delays came out up to
+# 0.6 ns longer than its Liberty view's.
 proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
   variable corners
   variable platform
@@ -219,9 +221,6 @@ proc hier::load_flat {signoff constraints corner mode {top nlm_top}} {
   }
 
   read_spef $top_spef
-  foreach tile $tiles {
-    read_spef -path $tile $tile_spef
-  }
 
   # Sign-off sees the tiles and memories as macros and leaves them out of the
   # mean clock arrival that the port budgets count from. The SDC's helper
