@@ -778,7 +778,8 @@ the cluster's cell centres. The script chooses the clusters by query from
 the placement:
 
 #. With the fill taken out, the gaps between released cells in each row are
-   the free sites.
+   the free sites. Rows are cut under the macros' halos and in the
+   channels, so no spare can land there.
 #. A site is tried every 24 um along every second row. Each cell of the
    cluster, widest first, takes the free place nearest to the site within
    70 um, outside a band of 20 um over each memory's pin edge. A site counts
@@ -823,9 +824,11 @@ the ties, and took 19 of the 185 tie nets above Metal3 or out of their box
 
 The fill is placed again before the route, and the database, netlist, DEF,
 SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
-(``spares.txt``: instance, cell, lower-left corner in um, cluster). One
-repair round of at most 10 cells, counted apart, is allowed when the ECO's
-own extraction misses setup or hold, but none was needed.
+(``spares.txt``: instance, cell, lower-left corner in um, cluster). The
+plan allows one repair round of at most 10 cells, counted apart from the
+spares, should the new wires cost a released path its slack. The script has
+none, since none was needed: on the ECO's own extraction setup stays at
++0.164 ns and hold goes from +0.055 to +0.051 ns (record 022).
 
 Using a spare
 ~~~~~~~~~~~~~

@@ -134,7 +134,62 @@ with a block, while the top's workload filled about 82% of them (7,168
 blocks in 78,189 cycles). A copy of the bench with one idle slot after
 every fifth block, not kept, gave 43.7 mW.
 
-``nlm_top_spares`` (commit ce20a71, ``-j 8``): see the table below.
+``nlm_top_spares`` (commit ce20a71, ``-j 8``): every check passed but
+``record``, which has no recorded row for this configuration yet::
+
+    PASS  frozen       7 of 7 items passed, 96 s
+    PASS  drc          3 of 3 items passed, 4125 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL nlm_top_spares (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+=====================================  ==============  ==============
+figure                                 release 1.2     with spares
+=====================================  ==============  ==============
+setup, slow ``func`` (ns)              +0.079          +0.078
+hold, fast ``func`` (ns)               +0.055          +0.051
+cells added / removed / moved          --              666 / 0 / 0
+goal on cells added / removed / moved  --              676 / 0 / 0
+nets rerouted (sign-off)               --              534
+goal on nets rerouted                  --              4,989
+placed cells                           22,702          23,368
+cell area (um2)                        391,468         401,202
+power, typical (mW)                    213.21          213.21
+static IR drop                         0.135%          0.135%
+clock-pin slew at typical (ps)         51.0            51.1
+DRC, router violations                 0, 0            0, 0
+=====================================  ==============  ==============
+
+The power is the same because the spares do not switch, and the tile copies
+still count with release 1.2's tile run (the trial tile run went to a
+folder of its own). Sign-off counts 534 rerouted nets where the script's
+own comparison of each net's wire segments counts 308; the two were not
+traced against each other.
+
+Our own checks on the top with spares, each run alone on these databases:
+
+===========================  ==================================================
+check                        result
+===========================  ==================================================
+flat timing                  pass, setup +0.078 ns slow, hold +0.051 ns fast,
+                             both modes, port budgets from sign-off's
+                             registers
+clock tree, hierarchy        pass, skew 0.556 ns and insertion 3.799 ns at
+                             slow, 0.279 ns and 1.680 ns at fast
+scan shift                   pass, chains of 4,849, 4,854, 4,849, 4,854 and
+                             103 flops, 74 spare flops off chain
+scan shift, bad copies       fail as they must on a logic flop off its chain
+                             and on a spare list short of one flop
+floorplan and scan targets   pass, 74 spare flops and 666 cells as listed
+utilization                  47.90% with the spares, 46.74% without (52%)
+hand-off Liberty check       pass, as in release 1.2 (-0.308 to -0.001 ns at
+                             slow setup, -0.049 to +0.015 ns at fast hold)
+===========================  ==================================================
+
+The hand-off check first failed on 29 pin groups, Liberty optimistic by up
+to 0.637 ns, after the flat session's new reading order. The flat session
+read each tile's SPEF twice, before and after the SDC, and the paths at the
+tile pins came out up to 0.6 ns slower than through the tile's views. It now
+reads the tiles' SPEF once, after the SDC, and only the top's twice.
 
 Loose ends of release 1.2
 -------------------------
