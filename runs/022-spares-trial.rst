@@ -191,6 +191,59 @@ read each tile's SPEF twice, before and after the SDC, and the paths at the
 tile pins came out up to 0.6 ns slower than through the tile's views. It now
 reads the tiles' SPEF once, after the SDC, and only the top's twice.
 
+Whole make signoff-run in the working checkout
+----------------------------------------------
+
+``make signoff-run`` then ran the new sign-off target on the working build
+of commit 21786a1 (everything that ``make signoff`` does but the clean start),
+with ``--record``. Adding ``tb/nlm_tile_tb.sv`` changed the hash of release
+1.2's source step, so release 1.2's ECO was rebuilt from its patch, and the
+edited comments of ``spares/spares.tcl`` rebuilt the spares. Both came out
+byte for byte as before::
+
+    release_sums: PASS, 6 files of releases 1.1 and 1.2 equal their released checksums
+    024b5e5aa1e16a60f372b7d943e293e5  build/nlm_top_spares/final.v     (same in both builds)
+    195f35fda116429daea11791f666e083  build/nlm_top_spares/final.def   (same in both builds)
+
+The sign-off command passed both configurations::
+
+    SIGNOFF PASS nlm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS nlm_top_spares: 31 passed; not applicable: rebuilt, faults, record
+
+With the tile run on its own bench in place, the top's power rose from
+213.21 to 225.16 mW (each tile copy counts 47.3 mW instead of 44.3 mW). Every
+one of our checks in the target passed::
+
+    scan_shift nlm_top_spares: PASS, chains of 4849,4854,4849,4854,103 flops in final shift exactly, 74 spare flops off the chains as listed, 145 s
+    scan_shift self-test nlm_top_spares: PASS, the cut chain and the missing test_mode bypass and a smaller ECO allowance, a flop off its chain and a short spare list fail the check, 382 s
+    check_floorplan: all checks passed on build/nlm_top_spares/final.odb
+    unchained_flop: rejected (FAIL chains: 1 flops on no chain, lengths 732 738 733 734 103)
+    spare_list: rejected without spare_c37_flop_2 (FAIL spares: 74 spare flops off the chains, 665 cells listed, 1 problems {74 spare flops found, 73 listed})
+    flat_timing: PASS: setup and hold at slow, fast in func, shift
+    clock_tree: PASS: skew at most 0.6 ns and insertion at most 4.6 ns at slow, fast in func, shift
+    hold_buffers: PASS: nlm_tile 0.96%, nlm_top 2.21% against under 8.0%
+    utilization: PASS: nlm_tile 57.89% (target 58.0%), nlm_top 47.90% with its spare cells, 46.74% without (target 52.0%)
+    channels: PASS: 3 channels at most 12.0 um, 684 pin pairs (build/nlm_top_spares/final.odb)
+    tm2_spacing: PASS
+    antenna_strict: PASS: antenna ratios with a diode counted only at or below the layer judged (build/nlm_top_spares/final.gds)
+    four_state nlm_top: PASS, rtl: PASS ...; final: PASS ...
+    release_sums: PASS, 6 files of releases 1.1 and 1.2 equal their released checksums
+
+The clock-path slew check does not apply, as before, since the SDC sets no
+``-clock_path`` limit.
+
+``make release`` then judged the tile with the release bars against those
+records (``SIGNOFF PASS nlm_tile: 29 passed``, its record within 2%). The
+top with spares' release run was still in its DRC deck when this record was
+written. ``make handoff`` wrote the tile's views and the top with spares'
+views with the spare list, and both of its checks passed::
+
+    lef_pins: PASS: nlm_tile: 472 LEF pins, 662 rectangles against nlm_tile.gds, signal pins on the DEF's tracks
+    liberty_timing: PASS: Liberty against flat slack at the tile pins in func, shift at slow, fast
+
+The figures that this run recorded in ``runs/signoff.csv`` were not kept:
+the release run records its own.
+
 Loose ends of release 1.2
 -------------------------
 
@@ -226,6 +279,6 @@ at 4 jobs beside the spares' route and sign-off.
 Not checked
 -----------
 
-The release run from a clean checkout, ``make release`` and ``make
-handoff`` with the spares were not run. The figures above are from release
-1.2's databases in the working build folder.
+The release run from a clean checkout was not made. The figures above are
+from release 1.2's databases in the working build folder, rebuilt there by
+the flow where their inputs changed.
