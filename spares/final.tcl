@@ -27,7 +27,8 @@ write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # GDS
-# The tiles and memories are merged, as in the release's final stage.
+# The tiles and memories are merged, as in the release's final stage. These
+# lines repeat release 1.2's eco/final.tcl, which stays as released.
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
   $sram_views/lef/$sram_master.lef $tile_views/nlm_tile.lef]
 set gds_files [list $platform/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds $tile_views/13_final.gds]
