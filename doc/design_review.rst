@@ -327,7 +327,8 @@ killed by a tile bench.
      - serious
      - ``spare_c*`` under ``[frozen]`` ``except`` with its reason, and the
        clock tree kept for every released cell.
-     - the frozen check of ``nlm_top_spares`` in the release run
+     - the frozen check of ``nlm_top_spares`` in the release run (record
+       023: 7 of 7 items pass, 74 clock-tree changes excepted)
    * - DR17
      - The scan-shift check and the floorplan and scan-target check collect
        every scan flop and fail on one that is on no chain or whose scan
@@ -340,6 +341,7 @@ killed by a tile bench.
        say that spares are off chain.
      - scan shift on the top with spares, and each check seen to fail on a
        logic flop taken off its chain and on a spare list that disagrees
+       (record 023)
    * - DR18
      - A configuration has one bench. A second tile bench would count for
        coverage and mutants but not at a release, so the two survivors would
@@ -350,7 +352,7 @@ killed by a tile bench.
      - The tile bench replaces the top's bench in the tile's configuration
        and carries a workload at one block every nine cycles on image data.
      - the tile's sign-off (bench, coverage, mutants, power) in the release
-       run
+       run (record 023: 50 of 50 mutants caught, 47.32 mW against 44.33 mW)
    * - DR19
      - "Chain inputs at their extremes" has no expected value: the tile adds
        the chain fields modulo their widths, while the model asserts that
@@ -373,4 +375,6 @@ killed by a tile bench.
        goals follow from the map that the script chooses before the run. One repair round of at most 10 cells is
        allowed and counted apart from the spares.
      - the frozen goals and the table of the twenty worst paths before and
-       after, in the release run
+       after, in the release run (record 023: 666 cells added against 676,
+       534 nets rerouted against 4,989, no repair round, no path moved by
+       more than 23 ps)

@@ -21,9 +21,13 @@ pins or placement. ``make handoff`` writes its views into
 ``build/handoff/nlm_top/`` with the spare list ``nlm_top.spares.txt`` (one
 line a cell: instance, cell, lower-left corner in um, cluster). Spares are
 described in *NLM filter physical design*, section Spare cells, with the way
-a metal-only change uses them. Release 1.3's release run has not been made
-yet, so the figures below are release 1.2's, and the trials of the top with
-spares are in record 022.
+a metal-only change uses them. The release run of release 1.3 (record 023)
+built every level from a clean clone with one ``make signoff`` on commit
+030ad61, and the sign-off command gave ``SIGNOFF PASS`` for ``nlm_tile``,
+signed off with its own testbench, and for ``nlm_top_spares``. Releases
+1.1's and 1.2's final netlists and DEF rebuilt to their released
+checksums, and our own checks passed on the top with spares. The figures
+below are from that run.
 
 Up to release 1.3 the top handed off was release 1.2's: ``build/nlm_top_eco/final``, the
 format error ECO on release 1.1's routed top, beside the unchanged tile. The
@@ -56,12 +60,13 @@ Release 1.2 changes the block at its registers and nowhere else:
   place are release 1.1's, but for one gate that the ECO's repair resized
   and moved one row (record 021).
 
-One item stays open, outside the command's verdict: six surviving mutants,
-each argued unobservable at the ports or unreachable from the top (records
-014 and 017).
+One item stays open, outside the command's verdict: three surviving mutants
+of the top, each argued unobservable at the ports (records 014 and 017). The
+tile's own bench kills the three of the tile that release 1.2 listed.
 
-Hold buffers take 0.96% of the tile's cell area and 2.26% of the top's. The
-top's own logic fills 46.74% of its free rows against a target of 52%, the
+Hold buffers take 0.96% of the tile's cell area and 2.21% of the top's. The
+top's own logic fills 47.90% of its free rows with the spares and 46.74%
+without them, against a target of 52%, the
 three channels are 9.6 um wide with all 684 pin pairs on one track, and
 TopMetal2 spacing passes. The clock-path slew check does not apply, since
 the SDC sets no ``-clock_path`` limit.
@@ -148,21 +153,21 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.516 / 2.239 / 1.534 ns         0.101 ns       record 021
-``pclk``   20 ns     40 ns     0.806 / 0.513 / 0.348 ns         0.022 ns       record 021
+``clk``    7.518 ns  40 ns     3.518 / 2.241 / 1.535 ns         0.100 ns       record 023
+``pclk``   20 ns     40 ns     0.805 / 0.513 / 0.348 ns         0.023 ns       record 023
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the ECO database of record 021 measured ``clk`` from the
+our flat clock check on the top with spares of record 023 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
 ======  =================  =================  =================  =========  ==========
 corner  top's registers    tiles' registers   memories           insertion  skew
 ======  =================  =================  =================  =========  ==========
-slow    3.242 to 3.798 ns  3.456 to 3.787 ns  2.625 to 3.021 ns  3.798 ns   0.557 ns
-fast    1.401 to 1.679 ns  1.536 to 1.676 ns  1.153 to 1.354 ns  1.679 ns   0.278 ns
+slow    3.242 to 3.799 ns  3.457 to 3.789 ns  2.627 to 3.023 ns  3.799 ns   0.556 ns
+fast    1.402 to 1.680 ns  1.537 to 1.677 ns  1.154 to 1.354 ns  1.680 ns   0.279 ns
 ======  =================  =================  =================  =========  ==========
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew. The memories are
@@ -253,7 +258,8 @@ chain  clock     route                                               flops
 4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                103
 =====  ========  ==================================================  ======
 
-Our scan shift check on the ECO top of record 021 passed on all five chains.
+Our scan shift check on the top with spares of record 023 passed on all five
+chains, with the 74 spare flops off them as the spare list gives.
 Release 1.1's top has 4,850 flops on chain 1 and 99 on chain 4.
 
 Port budgets
@@ -283,7 +289,8 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of record 021, the top's from the ECO:
+routed and extracted databases of record 023, the top's from the top with
+spares:
 
 =========  ==================================================  =============
 level      view                                                corner, mode
@@ -338,7 +345,7 @@ because the top passes ``rst_n`` from its port to the tiles through the
 reset bypass and times it with ``set_max_delay -ignore_clock_latency``. Used
 any other way that arc is pessimistic by the tile's insertion delay.
 
-The same command checks the views, on the ECO top (record 021). The tile's
+The same command checks the views, on the top with spares (record 023). The tile's
 LEF pins match its GDS (472 pins, 662 rectangles, signal pins on the
 tracks). The top, timed with
 the tile's Liberty views of each corner and mode, is compared with flat timing
@@ -352,10 +359,10 @@ the 0.25 ns at which the view is timed), and optimistic by 0.015 ns at most:
 mode    corner  check  Liberty less flat (ns)    worst pin slack, Liberty /
                                                  flat (ns)
 ======  ======  =====  ========================  ===========================
-func    slow    setup  -0.308 to -0.001          2.544 / 2.810
-func    fast    hold   -0.049 to +0.015          0.124 / 0.141
-shift   slow    setup  -0.308 to -0.001          27.936 / 27.974
-shift   fast    hold   -0.049 to +0.015          0.124 / 0.141
+func    slow    setup  -0.308 to -0.001          2.552 / 2.817
+func    fast    hold   -0.049 to +0.015          0.125 / 0.141
+shift   slow    setup  -0.308 to -0.001          27.935 / 27.973
+shift   fast    hold   -0.049 to +0.015          0.125 / 0.141
 ======  ======  =====  ========================  ===========================
 
 In shift mode ``rst_n`` is left out of hold at both views, since the top's
@@ -365,22 +372,23 @@ Figures
 -------
 
 Timing on extracted parasitics, worst slack in ns, all from the release run
-of record 021 (commit 3ff91b8). The top column is the ECO top, and release
-1.1's top is in that record:
+of record 023 (commit 030ad61). The top column is the top with spares, and
+release 1.2's top is in record 021:
 
 ==================  ==========  ==========  ==========
 figure              tile        top         flat
 ==================  ==========  ==========  ==========
-setup, func, slow   +0.076      +0.079      +0.153
-hold, func, fast    +0.047      +0.055      +0.055
-setup, shift, slow  +0.119      +26.589     +26.590
-hold, shift, fast   +0.048      +0.055      +0.055
+setup, func, slow   +0.076      +0.078      +0.078
+hold, func, fast    +0.047      +0.051      +0.051
+setup, shift, slow  +0.119      +26.588     +26.588
+hold, shift, fast   +0.048      +0.051      +0.051
 ==================  ==========  ==========  ==========
 
 The top column times the tiles by their Liberty views, and the flat column by
-their netlists. On the worst path, ``s_axis_tvalid`` to a clock gate of the
-frame table, the flat check counts the input budget from a later reference
-register than sign-off does, so it reads 0.074 ns more.
+their netlists. The worst paths are the top's own (``s_axis_tvalid`` to a
+clock gate of the frame table, and a scan path into ``u_normalizer``), and
+the flat check counts port budgets from the same reference registers as
+sign-off.
 
 Power at the workload (the bench's ``workload`` test, 587.8 us in ``func``) is
 an estimate, because it is taken at the typical corner only. The activity
@@ -390,25 +398,29 @@ counts with the figure of the tile's own run.
 ==========================================  =========  ==========
 part                                        power      run
 ==========================================  =========  ==========
-four tiles, 44.33 mW each                   177.33 mW  record 021
-seven memories                              5.51 mW    record 021
-top's own cells (clock 13.34, registers     30.37 mW   record 021
+four tiles, 47.32 mW each                   189.28 mW  record 023
+seven memories                              5.51 mW    record 023
+top's own cells (clock 13.34, registers     30.38 mW   record 023
 12.35, logic 4.69 mW)
-block                                       213.21 mW  record 021
+block                                       225.16 mW  record 023
 ==========================================  =========  ==========
+
+The tile's figure comes from the tile bench's workload, which fills every
+nine-cycle slot with a block. With the top's bench, which fills about 82% of
+them, it was 44.33 mW (record 021).
 
 Static IR drop is an estimate too, at 1.2 V with that typical power and with
 ideal supplies at each level's pins. The top's analysis loads each tile with
-its 44.33 mW, and the tile's analysis starts at the tile's pins, so we take
+its 47.32 mW, and the tile's analysis starts at the tile's pins, so we take
 the sum of the two as the drop from the block's pins to a tile cell. The limit
 is 1.5%.
 
 =========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
 =========================  ================  ================  ==========
-tile, its Metal5 pins      0.060% (0.72 mV)  0.054% (0.64 mV)  record 021
-top, its TopMetal2 straps  0.135% (1.61 mV)  0.133% (1.60 mV)  record 021
-sum                        0.195% (2.33 mV)  0.187% (2.24 mV)
+tile, its Metal5 pins      0.062% (0.75 mV)  0.056% (0.67 mV)  record 023
+top, its TopMetal2 straps  0.135% (1.61 mV)  0.134% (1.60 mV)  record 023
+sum                        0.197% (2.36 mV)  0.189% (2.27 mV)
 =========================  ================  ================  ==========
 
 Not checked
@@ -425,5 +437,5 @@ are not checked or not yet measured:
   timing across the hierarchy
 * metal density, which neither level's DRC run checks
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 021)
+  record 023)
 * antennas of nets that the chip adds to the block's pins

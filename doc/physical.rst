@@ -820,7 +820,11 @@ upright, so each sideways hop takes Metal3, and the router cannot be held
 to fewer layers on a routed database (it stops with DRT-0415 on every
 released net). The router still moved the wires of some released nets near
 the ties, and took 19 of the 185 tie nets above Metal3 or out of their box
-(record 022).
+(record 022, the same in the release run of record 023). Routing the ties
+in a scratch session read from the DEF, with every released net made
+special so that its wires are held, and splicing the tie wiring back into
+the DEF, may keep them on two layers and leave released wires alone. It has
+not been tried.
 
 The fill is placed again before the route, and the database, netlist, DEF,
 SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
@@ -828,7 +832,7 @@ SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
 plan allows one repair round of at most 10 cells, counted apart from the
 spares, should the new wires cost a released path its slack. The script has
 none, since none was needed: on the ECO's own extraction setup stays at
-+0.164 ns and hold goes from +0.055 to +0.051 ns (record 022).
++0.164 ns and hold goes from +0.055 to +0.051 ns (records 022 and 023).
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -855,6 +859,12 @@ same clock (its ``SCD`` takes that flop's ``SCD`` net, its ``Q`` drives that
 flop's ``SCD``, and its ``SCE`` takes that flop's ``SCE`` net). A used spare
 is renamed to a logic name and taken off the spare list, since our scan
 checks leave out ``spare_c*`` and compare their count with the list.
+
+These sequences are how release 1.2's ECO script made its changes, but
+no metal-only change has been run on the top with spares yet. Note that
+the router may move released wires beside the changed nets, and the clock
+trunks too, as it did for the tie nets, so such a change gets the same
+rerouted-net goal in its sign-off as release 1.3 had.
 
 Results
 -------

@@ -663,9 +663,12 @@ Where the checks run
 Results
 -------
 
-Each figure names its run record. All come from the release run of record
-020, which built both levels from a clean clone and ran the sign-off command
-and our own checks on them, on the current RTL.
+All figures come from the release run of record 023, which built every
+level from a clean clone and ran the sign-off command and our own checks on
+the tile, with its own bench, and on the top with spares, whose RTL and
+bench are release 1.2's patched copies. The four-state rows of the tile are
+from record 020, since ``make signoff`` runs that check on the top with the
+tile's netlist inside it.
 
 .. list-table::
    :header-rows: 1
@@ -675,21 +678,21 @@ and our own checks on them, on the current RTL.
      - runs in
      - nlm_tile
      - nlm_top
-   * - bench, twelve runs on the RTL
+   * - bench on the RTL
      - CI, sign-off
-     - pass
-     - pass, 29.56 Mpixel/s
+     - pass, 8 runs of the tile bench
+     - pass, 12 runs, 29.56 Mpixel/s
    * - coverage, lines / branches
      - CI, sign-off
-     - 100% / 97.9%
-     - 99.76% / 99.15%
+     - 100% / 100%
+     - 99.77% / 99.18%
    * - mutants, all / control
      - CI, sign-off
-     - 93.3% / 95%
+     - 100% / 100% (30 and 20 caught)
      - 100% / 85%
    * - gate-level simulation
      - sign-off
-     - both netlists pass, 24 of 24 runs
+     - both netlists pass, 16 of 16 runs
      - both netlists pass, 24 of 24 runs
    * - equivalence, final against synthesized
      - sign-off
@@ -705,7 +708,7 @@ and our own checks on them, on the current RTL.
      - pass, every crossing listed
    * - four-state, RTL
      - CI, sign-off
-     - pass, 87 samples, 14 beats out
+     - pass, 87 samples, 14 beats out (record 020)
      - pass, 1451 samples, 8 beats out, 224 tile beats
    * - four-state, synthesized netlist
      - CI
@@ -713,23 +716,23 @@ and our own checks on them, on the current RTL.
      - pass (CI)
    * - four-state, final netlist
      - sign-off
-     - pass, 87 samples, 14 beats out
+     - pass, 87 samples, 14 beats out (record 020)
      - pass, 1451 samples, 8 beats out, 224 tile beats
    * - scan shift
      - CI (tile), sign-off (top)
      - pass, four chains of 1,029 to 1,030 flops (placed tile)
-     - pass, chains of 4,849, 4,850, 4,849 and 4,854 flops and 99 on
-       ``pclk``
+     - pass, chains of 4,849, 4,854, 4,849 and 4,854 flops and 103 on
+       ``pclk``, 74 spare flops off chain as listed
    * - flat timing
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, setup +0.009 ns at slow, hold
-       +0.052 ns at fast
+     - pass in ``func`` and ``shift``, setup +0.078 ns at slow, hold
+       +0.051 ns at fast
    * - clock tree across the hierarchy
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, skew 0.557 ns and insertion 3.798 ns
-       at slow, skew 0.278 ns and insertion 1.679 ns at fast
+     - pass in ``func`` and ``shift``, skew 0.556 ns and insertion 3.799 ns
+       at slow, skew 0.279 ns and insertion 1.680 ns at fast
    * - antennas across tile and memory edges (strict deck)
      - sign-off
      - in the top's GDS
@@ -741,19 +744,21 @@ and our own checks on them, on the current RTL.
    * - hand-off Liberty against flat
      - handoff
      - pass in ``func`` and ``shift``, Liberty less flat -0.308 to -0.001 ns
-       at slow setup and -0.049 to +0.015 ns at fast hold
+       at slow setup and -0.049 to +0.015 ns at fast hold, at the top with
+       spares
      - no view of the top
 
 "Sign-off" in the second column means ``make signoff``, and "handoff" means
 ``make handoff``.
 
-Both levels pass every check of the sign-off command, first in the run that
-recorded the figures and then with the release bars (record 020). The tile
-reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top +0.009 ns
-and +0.052 ns, with no antenna net, DRC marker or electrical miss at either
-level. Every one of our checks passes. Release 1.2's ECO top passes every
-check of the command too (record 021), with +0.079 ns of setup and +0.055 ns
-of hold, and every one of our checks on its database.
+The tile and the top with spares pass every check of the sign-off command in
+the run that recorded the figures (record 023). With the release bars the tile passes too; the top with spares' run with
+them had not ended when this was written. The tile reads
+setup +0.076 ns at slow and hold +0.047 ns at fast, the top with spares
++0.078 ns and +0.051 ns, with no antenna net, DRC marker or electrical miss
+at either level. Every one of our checks passes. Release 1.1's top (record
+020) and release 1.2's ECO top (record 021) passed every check of the
+command in their own releases.
 
 Not verified
 ------------

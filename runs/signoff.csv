@@ -1,6 +1,4 @@
 name,figure,value
-nlm_tile,bench_cycles,12092
-nlm_tile,bench_mpixels_per_s,29.56
 nlm_tile,cell_area_um2,533620
 nlm_tile,core_area_um2,921715
 nlm_tile,die_area_um2,945593
@@ -8,7 +6,7 @@ nlm_tile,excepted_endpoints,0
 nlm_tile,exceptions,4
 nlm_tile,hold_slack_ns,0.047499
 nlm_tile,period_ns,7.518
-nlm_tile,power_mw,44.3322
+nlm_tile,power_mw,47.3193
 nlm_tile,setup_slack_ns,0.075969
 nlm_tile,synth_cells,24219
 nlm_tile,timed_endpoints,17036
@@ -43,3 +41,18 @@ nlm_top_eco,setup_slack_ns,0.0794
 nlm_top_eco,synth_cells,15296
 nlm_top_eco,timed_endpoints,15750
 nlm_top_eco,wire_length_um,1.52995e+06
+nlm_top_spares,bench_cycles,12092
+nlm_top_spares,bench_mpixels_per_s,29.56
+nlm_top_spares,cell_area_um2,401202
+nlm_top_spares,core_area_um2,5.04434e+06
+nlm_top_spares,die_area_um2,5.1295e+06
+nlm_top_spares,excepted_endpoints,1194
+nlm_top_spares,exceptions,18
+nlm_top_spares,hold_slack_ns,0.051048
+nlm_top_spares,max_delays_ns,67.518
+nlm_top_spares,period_ns,7.518
+nlm_top_spares,power_mw,225.163
+nlm_top_spares,setup_slack_ns,0.077682
+nlm_top_spares,synth_cells,15296
+nlm_top_spares,timed_endpoints,15750
+nlm_top_spares,wire_length_um,1.53851e+06
