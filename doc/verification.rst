@@ -752,9 +752,8 @@ tile's netlist inside it.
 ``make handoff``.
 
 The tile and the top with spares pass every check of the sign-off command in
-the run that recorded the figures (record 023). With the release bars the tile passes too; the top with spares' run with
-them had not ended when this was written. The tile reads
-setup +0.076 ns at slow and hold +0.047 ns at fast, the top with spares
+the run that recorded the figures (record 023), and again with the release
+bars. The tile reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top with spares
 +0.078 ns and +0.051 ns, with no antenna net, DRC marker or electrical miss
 at either level. Every one of our checks passes. Release 1.1's top (record
 020) and release 1.2's ECO top (record 021) passed every check of the

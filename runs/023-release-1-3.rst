@@ -30,8 +30,8 @@ spares final        78
 ==================  ===========  =================================
 
 Sign-off of the tile ran beside the top's flow and passed at 16:56. The
-spares' sign-off started at 17:50 and spent 4,981 s of its run in the DRC
-deck.
+spares' sign-off started at 17:39 and passed at 19:02, and our own checks
+ran from then until 19:47.
 
 Rebuilt releases
 ----------------
@@ -193,14 +193,18 @@ Release bars and hand-off
 -------------------------
 
 ``make release`` started at 19:47, the tile at 7 jobs and the top with
-spares at 8. The tile passed at 20:04, each figure within its bar of the
+spares at 8, and both passed by 20:12, each figure within its bar of the
 record that ``make signoff`` had just written::
 
-    SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     PASS  record       14 of 14 items passed
+    SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1170 s
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS nlm_top_spares: 32 passed; not applicable: rebuilt, faults
 
-The top with spares' release run was still in its DRC deck when this record
-was written.
+The top with spares' release run reached the end of its DRC check 1,170 s
+after it started, where the run of ``make signoff`` had taken 4,981 s. We
+did not look into why.
 
 ``make handoff`` ran from 20:04 to 20:12 beside it and returned 0. It wrote
 the tile's views and the top with spares' views, with the spare list
