@@ -78,8 +78,10 @@ Sign-off
     SIGNOFF PASS nlm_top_spares: 31 passed; not applicable: rebuilt, faults, record
 
 The lock check ran and passed in this clone (``0 of 2 locked files are
-missing or changed``). The record check wrote 15 figures of each
-configuration to ``runs/signoff.csv``, which is committed from this run.
+missing or changed``). The record check wrote 12 figures of the
+tile and 15 of the top with spares to ``runs/signoff.csv``, which is
+committed from this run. The tile's bench measures no throughput, so its
+two bench figures of release 1.2 are gone from the file.
 
 The frozen check against release 1.2's final top, and the goals set from the
 cluster map before the run::
@@ -113,10 +115,13 @@ DRC, LVS, antennas                     clean           clean
 =====================================  ==============  ==============
 
 The power rises because each tile copy now counts with the tile's own
-workload run (47.32 mW against 44.33 mW), which fills every nine-cycle slot;
-the spares do not switch. The tile's figures are those of record 022's
-trial: setup +0.076 ns, hold +0.047 ns, coverage 142 of 142 lines and 46 of
-46 branches, mutants 30 of 30 and 20 of 20 caught, power 47.32 mW.
+workload run, which fills every nine-cycle slot with a block where the top's
+workload filled about 82% of them. The spares do not switch. The tile reads
+47.32 mW against release 1.2's 44.33 mW, 6.7% more, and a copy of its bench
+with one idle slot after every fifth block gave 43.7 mW in record 022. The
+tile's other figures equal those of record 022's trial: setup +0.076 ns,
+hold +0.047 ns, coverage 142 of 142 lines and 46 of 46 branches, mutants 30
+of 30 and 20 of 20 caught.
 
 Worst paths before and after
 ----------------------------
@@ -149,8 +154,9 @@ endpoint, hold at fast (scan data pins)                release 1.2  with spares
 
 The stream output's ``assembly`` paths lost 22 to 23 ps each,
 ``u_normalizer.remainder[7][16]`` 21 ps and ``centre[13]``'s hold path
-4 ps, from tie wires and moved neighbours beside them, as in record 022's
-trial. No path among the twenty worst of either table changed by more than
+4 ps, as in record 022's trial. We take the cause to be the new tie wires
+and the moved neighbour wires beside them, which was not traced path by
+path. No path among the twenty worst of either table changed by more than
 23 ps, and none crossed zero. In
 ``shift`` the worst setup stays ``apb_paddr[6]`` to ``staged_height[6]``
 (+26.589 and +26.588 ns) and the worst hold is the same ``centre[13]``
