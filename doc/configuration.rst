@@ -11,12 +11,12 @@ error rules are those of *NLM filter interface*, section Registers.
 Register file
 -------------
 
-Decoding is combinational, so every access completes in its access phase with
-``apb_pready`` at 1. Read data and ``apb_pslverr`` depend only on the address,
-the write flag and the registers, so the setup phase is not stored and an
-access phase directly after a reset is answered normally. While ``presetn`` is
-low, nothing is decoded. An access in that time reads 0, never errors and has
-no effect.
+Every access completes in its access phase with ``apb_pready`` at 1. The
+response is decided in the setup phase and held in flops for the access phase.
+These flops have no reset and load in every setup phase, the reset included,
+so an access set up while ``presetn`` is low, or in the first cycle after it,
+is answered from the reset values. Writes and commits act only in an access
+phase with the synchronized reset high.
 
 A commit is accepted in the access phase of a write of 1 to ``COMMIT`` when
 ``BUSY`` is 0 and the staged set is legal. In that cycle ``commit`` is high for
@@ -61,7 +61,8 @@ the held copy to the compute copy a cycle of extra margin.
 The ``clk`` side has two flags. ``acknowledge`` follows the synchronized
 request, and the compute copy loads in the cycle where the synchronized request
 is 1 and ``acknowledge`` is still 0. The same cycle sets ``cfg_loaded``. At the
-nominal clocks a commit keeps ``BUSY`` high for 9 ``pclk`` cycles.
+nominal clocks a commit keeps ``BUSY`` high for 7 to 9 ``pclk`` cycles, since
+the four crossings resolve on edges of two clocks of unrelated phase.
 
 Three bits cross between the domains, each through a ``sync_2ff``:
 
@@ -97,8 +98,9 @@ while a copy transfer runs is refused with ``BUSY``, as with any transfer.
 ``presetn`` alone drops ``request`` at once. If the ``clk`` side had not yet
 loaded, it may still load from the held copy in the next three ``clk`` cycles,
 and it then finds the new set there in full. Otherwise it keeps the old set.
-The compute side keeps ``cfg_loaded``. ``LOADED`` reads 0 for the first two
-``pclk`` cycles after the release, because its synchronizer is reset as well.
+The compute side keeps ``cfg_loaded``. ``LOADED`` still reads 0 for a few
+``pclk`` cycles after the release, because its synchronizer is reset as well
+and starts only when the reset synchronizer lets go.
 
 The held copy must not change while the ``clk`` side can still sample it.
 After ``presetn`` the earliest change is a commit in the first cycle out of

@@ -55,7 +55,11 @@ Tile ports
 port                   dir   width  use
 =====================  ====  =====  ==================================================
 ``clk``                in    1      compute clock
-``rst_n``              in    1      reset from the top, synchronized again inside
+``rst_n``              in    1      reset from the top, synchronized again inside.
+                                    A block may start (beat 0 on ``col_in``) from
+                                    the cycle after the second rising ``clk`` edge
+                                    with ``rst_n`` high, or with ``test_mode`` at 1
+                                    in the cycle in which it rises
 ``tile_id``            in    2      instance number, tied by the top (0 west to 3 east)
 ``col_in_data``        in    126    column beat from the west
 ``col_in_valid``       in    1      beat valid
@@ -114,7 +118,7 @@ write to ``STATUS`` returns ``apb_pslverr``.
 serves a copy request of the compute domain, until the handshake is complete. A
 copy request that waits for the first commit does not set ``BUSY``. ``COMMITTED`` is 1 once a commit has been accepted
 since ``presetn``. ``LOADED`` is 1 when the compute domain holds a valid set, so
-that the input may start a frame. It reads 0 for the first two ``pclk`` cycles
+that the input may start a frame. It reads 0 for the first three ``pclk`` cycles
 after ``presetn``. ``FORMAT_ERROR`` is described below.
 
 Configuration transfer
@@ -152,19 +156,19 @@ Beats between frames, which are dropped, are not judged. A break in any beat
 sets ``FORMAT_ERROR``, and a frame may set it more than once. Two examples,
 with beats counted from the frame's first beat:
 
-=====  ============  =============  =======================================
-``W``  beat          tuser, tlast   judged
-=====  ============  =============  =======================================
-8      0             1, 1           correct (every beat ends a row)
-8      1 to 7        0, 1           correct
-8      3             0, 0           break: row 3 ends without ``tlast``
-8      5             1, 1           break: ``tuser`` inside the frame
-256    0             1, 0           correct
-256    0             1, 1           break: ``tlast`` on the first beat
-256    31            0, 1           correct (last beat of row 0)
-256    30 then 31    0, 1 then 0, 0 two breaks, one report or two
-256    32            1, 0           break: ``tuser`` on row 1's first beat
-=====  ============  =============  =======================================
+=====  ============  ================  =======================================
+``W``  beat          tuser, tlast      judged
+=====  ============  ================  =======================================
+8      0             1, 1              correct (every beat ends a row)
+8      1 to 7        0, 1              correct
+8      3             0, 0              break: row 3 ends without ``tlast``
+8      5             1, 1              break: ``tuser`` inside the frame
+256    0             1, 0              correct
+256    0             1, 1              break: ``tlast`` on the first beat
+256    31            0, 1              correct (last beat of row 0)
+256    30 then 31    0, 1 then 0, 0    two breaks, one report or two
+256    32            1, 0              break: ``tuser`` on row 1's first beat
+=====  ============  ================  =======================================
 
 The check runs in the ``clk`` domain and the flag is held in the ``pclk``
 domain, so each break crosses as an event through a four-phase handshake.
@@ -241,25 +245,27 @@ counts above hold in the layout.
 Resets
 ------
 
-=============  ================  ===========================================
-reset          minimum length    what it does alone
-=============  ================  ===========================================
-``rst_n``      4 ``clk`` cycles  clears the compute domain: frames in flight
-                                 are dropped, ``m_axis_tvalid`` and
-                                 ``s_axis_tready`` fall, and the compute
-                                 domain requests a fresh copy of the set
-``presetn``    4 ``pclk`` cycles clears the APB registers to their reset
-                                 values and ``COMMITTED`` and ``FORMAT_ERROR``
-                                 to 0; the compute domain keeps its set and
-                                 frames go on
-=============  ================  ===========================================
+=============  =================  ===========================================
+reset          minimum length     what it does alone
+=============  =================  ===========================================
+``rst_n``      4 ``clk`` cycles   clears the compute domain: frames in flight
+                                  are dropped, ``m_axis_tvalid`` and
+                                  ``s_axis_tready`` fall, and the compute
+                                  domain requests a fresh copy of the set
+``presetn``    4 ``pclk`` cycles  clears the APB registers to their reset
+                                  values and ``COMMITTED`` and ``FORMAT_ERROR``
+                                  to 0; the compute domain keeps its set and
+                                  frames go on
+=============  =================  ===========================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while ``rst_n`` is low and until the set is loaded,
 and an APB write or commit whose access phase falls while the APB side is in
 reset has no effect. The response of a transfer is decided in its setup phase
-and held in registers for the access phase, so a read set up in the first
-cycle after ``presetn`` returns the reset values. Memories keep
+and held in registers for the access phase. An access set up while
+``presetn`` is low, or in the first cycle after it, is answered from the reset
+values. A read returns them, and an access that would return ``apb_pslverr``
+outside reset returns it. Memories keep
 their contents through a reset, and nothing is read from them before it is
 written again.
 
