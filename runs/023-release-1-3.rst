@@ -1,5 +1,5 @@
 Release 1.3: spare cells in the top's base layers, and the tile's own bench
-==========================================================================
+===========================================================================
 
 Release 1.3 adds 37 clusters of spare cells to release 1.2's routed top, as
 an ECO that leaves every released cell in place, and signs off the tile with

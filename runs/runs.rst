@@ -8,80 +8,80 @@ stage, and as the sign-off command measured them in its rows (``signoff``).
 Cell area is that of standard cells, without the tiles and memories. A dash
 means that the stage does not give the figure or that it was not read.
 
-=====  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
-level  stage reached           WNS (ns)   TNS (ns)   hold      overflow  DRC    util   cells um2   date        commit
-=====  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
-tile   8_detail_place          +0.24      0          -0.02     --        --     62%    477,488     2026-12-24  0c6a7a9
-tile   9_cts                   +0.04      0          +0.04     --        --     68%    526,087     2026-12-24  0c6a7a9
-tile   10_global_route         -0.49      -1.24      +0.006    0         --     68%    526,087     2026-12-24  0c6a7a9
-top    8_detail_place          -0.25      -0.25      -0.47     --        --     --     328,800     2026-12-24  0c6a7a9
-top    9_cts (stopped)         -27.05     -5145.6    -13.87    --        --     --     --          2026-12-24  0c6a7a9
-tile   10_global_route         +0.115     0          +0.006    0         --     68%    --          2026-12-24  9f36e45
-tile   12_final                +0.39      0          -0.02     --        0      68%    --          2026-12-24  3c25173
-tile   signoff (FAIL, 009)     +0.237     0          +0.010    --        0      68.0%  526,334     2026-12-24  3c25173
-top    10_global_route, trial  --         --         --        0         --     --     --          2026-12-24  40c5298
-top    9_cts                   -0.584     -2.49      --        --        --     --     --          2026-12-24  c3f7a54
-top    10_global_route         -0.081     -0.08      +0.045    0         --     --     --          2026-12-24  c3f7a54
-top    12_final                +1.72      0          -0.15     --        0      --     --          2026-12-25  c3f7a54
-tile   10_global_route         +0.016     0          -0.019    0         --     --     --          2026-12-25  2b2ee08
-tile   12_final                +0.38      0          -0.07     --        0      --     --          2026-12-25  2b2ee08
-tile   signoff (FAIL, 010)     +0.018     0          -0.033    --        0      58.4%  533,435     2026-12-25  2b2ee08
-top    10_global_route (stop)  --         --         --        >0        --     --     --          2026-12-25  2b2ee08
-top    10_global_route (fail)  --         --         --        8         --     --     --          2026-12-25  a117290
-top    9_cts                   -0.356     -1.72      --        --        --     --     --          2026-12-25  8029404
-top    10_global_route         +0.015     0          +0.050    0         --     --     --          2026-12-25  8029404
-top    11_detail_route         --         --         --        --        0      --     --          2026-12-25  8029404
-top    signoff (FAIL, 013)     -0.892     -27.89     +0.022    --        --     48.8%  405,778     2026-12-25  8029404
-tile   12_eco                  -0.002     -0.004     +0.059    --        0      --     --          2026-12-25  c5612e2
-tile   signoff (PASS, 014)     +0.177     0          +0.049    --        0      58.0%  534,593     2026-12-25  c5612e2
-top    9_cts                   +0.114     0          --        --        --     --     --          2026-12-25  c5612e2
-top    10_global_route (stop)  -1.464     --         --        0         --     --     --          2026-12-25  370c12d
-top    10_global_route         -1.031     -2.34      --        0         --     --     --          2026-12-25  fb2440c
-top    12_eco, first           -1.056     -13.86     +0.049    0         0      --     --          2026-12-25  17ada49
-top    12_eco (fail)           --         --         --        37        --     --     --          2026-12-25  1f7b3af
-top    12_eco (stopped)        --         --         --        679       --     --     --          2026-12-25  e5507b9
-top    12_eco, trial           -1.076     -18.95     +0.043    0         0      --     --          2026-12-25  scratch
-top    signoff (OPEN, 017)     -1.056     -9.49      +0.049    --        0      45.0%  376,878     2026-12-25  17ada49
-top    10_global_route, trial  +0.112     0          +0.050    0         --     --     --          2026-12-25  c64f5d2
-tile   12_eco, trial           +0.027     0          +0.052    --        0      --     --          2026-12-25  c64f5d2
-tile   signoff (FAIL), trial   -0.012     --         +0.046    --        0      --     --          2026-12-25  c64f5d2
-tile   12_eco, trial           +0.105     0          +0.049    --        0      --     --          2026-12-25  b7101dc
-tile   signoff (trial)         +0.076     0          +0.047    --        --     --     --          2026-12-25  b7101dc
-top    10_global_route, trial  +0.116     0          +0.045    0         --     --     --          2026-12-25  b7101dc
-top    12_eco, trial           +0.048     0          +0.046    0         0      --     --          2026-12-25  b7101dc
-top    signoff (stopped)       +0.048     0          +0.046    --        --     --     --          2026-12-25  b7101dc
-top    12_eco, trial           -0.109     -0.98      +0.041    0         0      --     --          2026-12-25  scratch
-top    12_eco, trial           +0.058     0          +0.047    0         0      --     --          2026-12-25  7c1955d
-tile   12_eco, release         +0.105     0          +0.049    --        0      --     --          2026-12-25  b8c1066
-tile   signoff (PASS, 019)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  b8c1066
-top    10_global_route, rel.   +0.116     0          +0.050    0         --     --     --          2026-12-25  b8c1066
-top    12_eco, release         +0.126     0          +0.050    0         0      --     --          2026-12-25  b8c1066
-top    signoff (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
-tile   release (PASS, 019)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  b8c1066
-top    release (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
-top    10_global_route, trial  +0.142     0          +0.052    0         --     --     --          2026-12-25  361c443
-top    10_global_route, trial  +0.111     0          +0.051    0         --     --     --          2026-12-25  361c443
-top    13_final, trial         +0.009     0          +0.052    --        0      --     --          2026-12-25  2fa9d6a
-tile   10_global_route, rel.   +0.104     0          +0.058    0         --     --     --          2026-12-25  2fa9d6a
-tile   13_final, release       +0.105     0          +0.049    --        0      --     --          2026-12-25  2fa9d6a
-tile   signoff (PASS, 020)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  2fa9d6a
-top    10_global_route, rel.   +0.112     0          +0.050    0         --     --     --          2026-12-25  2fa9d6a
-top    13_final, release       +0.009     0          +0.052    --        0      --     --          2026-12-25  2fa9d6a
-top    signoff (PASS, 020)     +0.009     0          +0.052    --        0      46.6%  390,205     2026-12-25  2fa9d6a
-eco    final, trial            +0.078     0          --        --        0      --     --          2026-12-26  7a88132
-eco    signoff (FAIL, trial)   -0.007     --         --        --        --     --     --          2026-12-26  7a88132
-tile   signoff (PASS, 021)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  3ff91b8
-top    signoff (PASS, 021)     +0.009     0          +0.052    --        0      46.6%  390,205     2026-12-26  3ff91b8
-eco    final, release          +0.164     0          +0.055    --        0      --     --          2026-12-26  3ff91b8
-eco    signoff (PASS, 021)     +0.079     0          +0.055    --        0      46.7%  391,468     2026-12-26  3ff91b8
-tile   signoff (trial, 022)    +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  a1f6b83
-spares final, trial            +0.164     0          +0.051    --        0      --     --          2026-12-26  ce20a71
-spares signoff (trial, 022)    +0.078     0          +0.051    --        0      47.9%  401,202     2026-12-26  ce20a71
-tile   signoff (PASS, 023)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  030ad61
-eco    final, release 1.3 run  +0.164     0          +0.055    --        0      --     --          2026-12-26  030ad61
-spares final, release          +0.164     0          +0.051    --        0      --     --          2026-12-26  030ad61
-spares signoff (PASS, 023)     +0.078     0          +0.051    --        0      47.9%  401,202     2026-12-26  030ad61
-=====  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
+======  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
+level   stage reached           WNS (ns)   TNS (ns)   hold      overflow  DRC    util   cells um2   date        commit
+======  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
+tile    8_detail_place          +0.24      0          -0.02     --        --     62%    477,488     2026-12-24  0c6a7a9
+tile    9_cts                   +0.04      0          +0.04     --        --     68%    526,087     2026-12-24  0c6a7a9
+tile    10_global_route         -0.49      -1.24      +0.006    0         --     68%    526,087     2026-12-24  0c6a7a9
+top     8_detail_place          -0.25      -0.25      -0.47     --        --     --     328,800     2026-12-24  0c6a7a9
+top     9_cts (stopped)         -27.05     -5145.6    -13.87    --        --     --     --          2026-12-24  0c6a7a9
+tile    10_global_route         +0.115     0          +0.006    0         --     68%    --          2026-12-24  9f36e45
+tile    12_final                +0.39      0          -0.02     --        0      68%    --          2026-12-24  3c25173
+tile    signoff (FAIL, 009)     +0.237     0          +0.010    --        0      68.0%  526,334     2026-12-24  3c25173
+top     10_global_route, trial  --         --         --        0         --     --     --          2026-12-24  40c5298
+top     9_cts                   -0.584     -2.49      --        --        --     --     --          2026-12-24  c3f7a54
+top     10_global_route         -0.081     -0.08      +0.045    0         --     --     --          2026-12-24  c3f7a54
+top     12_final                +1.72      0          -0.15     --        0      --     --          2026-12-25  c3f7a54
+tile    10_global_route         +0.016     0          -0.019    0         --     --     --          2026-12-25  2b2ee08
+tile    12_final                +0.38      0          -0.07     --        0      --     --          2026-12-25  2b2ee08
+tile    signoff (FAIL, 010)     +0.018     0          -0.033    --        0      58.4%  533,435     2026-12-25  2b2ee08
+top     10_global_route (stop)  --         --         --        >0        --     --     --          2026-12-25  2b2ee08
+top     10_global_route (fail)  --         --         --        8         --     --     --          2026-12-25  a117290
+top     9_cts                   -0.356     -1.72      --        --        --     --     --          2026-12-25  8029404
+top     10_global_route         +0.015     0          +0.050    0         --     --     --          2026-12-25  8029404
+top     11_detail_route         --         --         --        --        0      --     --          2026-12-25  8029404
+top     signoff (FAIL, 013)     -0.892     -27.89     +0.022    --        --     48.8%  405,778     2026-12-25  8029404
+tile    12_eco                  -0.002     -0.004     +0.059    --        0      --     --          2026-12-25  c5612e2
+tile    signoff (PASS, 014)     +0.177     0          +0.049    --        0      58.0%  534,593     2026-12-25  c5612e2
+top     9_cts                   +0.114     0          --        --        --     --     --          2026-12-25  c5612e2
+top     10_global_route (stop)  -1.464     --         --        0         --     --     --          2026-12-25  370c12d
+top     10_global_route         -1.031     -2.34      --        0         --     --     --          2026-12-25  fb2440c
+top     12_eco, first           -1.056     -13.86     +0.049    0         0      --     --          2026-12-25  17ada49
+top     12_eco (fail)           --         --         --        37        --     --     --          2026-12-25  1f7b3af
+top     12_eco (stopped)        --         --         --        679       --     --     --          2026-12-25  e5507b9
+top     12_eco, trial           -1.076     -18.95     +0.043    0         0      --     --          2026-12-25  scratch
+top     signoff (OPEN, 017)     -1.056     -9.49      +0.049    --        0      45.0%  376,878     2026-12-25  17ada49
+top     10_global_route, trial  +0.112     0          +0.050    0         --     --     --          2026-12-25  c64f5d2
+tile    12_eco, trial           +0.027     0          +0.052    --        0      --     --          2026-12-25  c64f5d2
+tile    signoff (FAIL), trial   -0.012     --         +0.046    --        0      --     --          2026-12-25  c64f5d2
+tile    12_eco, trial           +0.105     0          +0.049    --        0      --     --          2026-12-25  b7101dc
+tile    signoff (trial)         +0.076     0          +0.047    --        --     --     --          2026-12-25  b7101dc
+top     10_global_route, trial  +0.116     0          +0.045    0         --     --     --          2026-12-25  b7101dc
+top     12_eco, trial           +0.048     0          +0.046    0         0      --     --          2026-12-25  b7101dc
+top     signoff (stopped)       +0.048     0          +0.046    --        --     --     --          2026-12-25  b7101dc
+top     12_eco, trial           -0.109     -0.98      +0.041    0         0      --     --          2026-12-25  scratch
+top     12_eco, trial           +0.058     0          +0.047    0         0      --     --          2026-12-25  7c1955d
+tile    12_eco, release         +0.105     0          +0.049    --        0      --     --          2026-12-25  b8c1066
+tile    signoff (PASS, 019)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  b8c1066
+top     10_global_route, rel.   +0.116     0          +0.050    0         --     --     --          2026-12-25  b8c1066
+top     12_eco, release         +0.126     0          +0.050    0         0      --     --          2026-12-25  b8c1066
+top     signoff (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
+tile    release (PASS, 019)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  b8c1066
+top     release (PASS, 019)     +0.194     0          +0.050    --        0      45.7%  383,125     2026-12-25  b8c1066
+top     10_global_route, trial  +0.142     0          +0.052    0         --     --     --          2026-12-25  361c443
+top     10_global_route, trial  +0.111     0          +0.051    0         --     --     --          2026-12-25  361c443
+top     13_final, trial         +0.009     0          +0.052    --        0      --     --          2026-12-25  2fa9d6a
+tile    10_global_route, rel.   +0.104     0          +0.058    0         --     --     --          2026-12-25  2fa9d6a
+tile    13_final, release       +0.105     0          +0.049    --        0      --     --          2026-12-25  2fa9d6a
+tile    signoff (PASS, 020)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-25  2fa9d6a
+top     10_global_route, rel.   +0.112     0          +0.050    0         --     --     --          2026-12-25  2fa9d6a
+top     13_final, release       +0.009     0          +0.052    --        0      --     --          2026-12-25  2fa9d6a
+top     signoff (PASS, 020)     +0.009     0          +0.052    --        0      46.6%  390,205     2026-12-25  2fa9d6a
+eco     final, trial            +0.078     0          --        --        0      --     --          2026-12-26  7a88132
+eco     signoff (FAIL, trial)   -0.007     --         --        --        --     --     --          2026-12-26  7a88132
+tile    signoff (PASS, 021)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  3ff91b8
+top     signoff (PASS, 021)     +0.009     0          +0.052    --        0      46.6%  390,205     2026-12-26  3ff91b8
+eco     final, release          +0.164     0          +0.055    --        0      --     --          2026-12-26  3ff91b8
+eco     signoff (PASS, 021)     +0.079     0          +0.055    --        0      46.7%  391,468     2026-12-26  3ff91b8
+tile    signoff (trial, 022)    +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  a1f6b83
+spares  final, trial            +0.164     0          +0.051    --        0      --     --          2026-12-26  ce20a71
+spares  signoff (trial, 022)    +0.078     0          +0.051    --        0      47.9%  401,202     2026-12-26  ce20a71
+tile    signoff (PASS, 023)     +0.076     0          +0.047    --        0      57.9%  533,620     2026-12-26  030ad61
+eco     final, release 1.3 run  +0.164     0          +0.055    --        0      --     --          2026-12-26  030ad61
+spares  final, release          +0.164     0          +0.051    --        0      --     --          2026-12-26  030ad61
+spares  signoff (PASS, 023)     +0.078     0          +0.051    --        0      47.9%  401,202     2026-12-26  030ad61
+======  ======================  =========  =========  ========  ========  =====  =====  ==========  ==========  =======
 
 The first tile's 10_global_route row of 2026-12-24 is before repair; its
 second row is after it. The last top row's hold is the flat figure at the
@@ -155,6 +155,7 @@ Records:
 * 021: release 1.2, the format error ECO on release 1.1's routed top
 * 022: release 1.3 trials, spare cells on release 1.2's top and the tile bench
 * 023: release 1.3, the tile with its own bench and the top with spares (SIGNOFF PASS)
+* 024: top, throughput by frame width and height (smoke bench)
 
 ``signoff.csv`` is generated: ``signoff run signoff/NAME.toml --record``
 writes each level's main figures there, here from the release run of record
