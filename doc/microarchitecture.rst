@@ -315,18 +315,20 @@ then. The stream lags by one extra ring row at the frame boundary (``H - 2`` and
 ``H - 1`` both come from the ring) and catches up within the next block row,
 because it reads odd rows faster than pass two makes them.
 
-So there is no wait at frame ends. With 256x512 frames back to back, 589,824
-cycles pass per frame, exactly ``18 * W/2 * H/2``, and the long-run rate is
-29.556 Mpixel/s.
+So from ``W = 40`` there is no wait at frame ends, and at ``W = 32`` only
+with ``H = 10``. With 256x512 frames back to back, 589,824 cycles pass per
+frame, exactly ``18 * W/2 * H/2``, and the long-run rate is 29.556 Mpixel/s.
 
 Throughput
 ----------
 
-Measured with the smoke bench, source always valid and sink always ready, over
-whole rows of the middle of a frame and over frames after the first.
+Measured with the smoke bench, source always valid and sink always ready.
+Within a frame the rate is taken over rows 8 to ``H - 8``. Back to back it is
+taken over the second to fourth of four frames of ``H = 64``, from the first
+output beat to the last, which falls one beat short of whole frames.
 
 ==========  ===================  =====================
-``W``       within a frame       frames back to back
+``W``       within a frame       back to back, H = 64
 ==========  ===================  =====================
 8           13.1 Mpixel/s        13.5 Mpixel/s
 16          23.6 Mpixel/s        23.9 Mpixel/s
@@ -335,6 +337,12 @@ whole rows of the middle of a frame and over frames after the first.
 64          29.556 Mpixel/s      29.554 Mpixel/s
 256         29.556 Mpixel/s      29.556 Mpixel/s
 ==========  ===================  =====================
+
+Counted between the first output beats of successive frames, a frame of
+``W = 40`` or more takes exactly ``18 * W/2 * H/2`` cycles at every height tried,
+and so does ``W = 32`` except at ``H = 10``, where it takes 18 cycles more
+(29.19 Mpixel/s). At ``W = 24`` a frame takes 36 cycles more, and 54 at
+``H = 10`` (28.15 Mpixel/s), but none at ``H = 12``.
 
 A block row of a narrow frame is not much longer than the result latency (about
 70 cycles). At ``W = 8`` and ``16`` the two passes cannot find a lead that
