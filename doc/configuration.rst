@@ -13,7 +13,7 @@ Register file
 
 Every access completes in its access phase with ``apb_pready`` at 1. The
 response is decided in the setup phase and held in flops for the access phase.
-These flops have no reset and load in every setup phase, the reset included,
+These flops have no reset and load in every cycle, during the reset too,
 so an access set up while ``presetn`` is low, or in the first cycle after it,
 is answered from the reset values. Writes and commits act only in an access
 phase with the synchronized reset high.

@@ -315,14 +315,15 @@ then. The stream lags by one extra ring row at the frame boundary (``H - 2`` and
 ``H - 1`` both come from the ring) and catches up within the next block row,
 because it reads odd rows faster than pass two makes them.
 
-So from ``W = 40`` there is no wait at frame ends, and at ``W = 32`` only
-with ``H = 10``. With 256x512 frames back to back, 589,824 cycles pass per
+So from ``W = 40`` there is no wait at frame ends, and at ``W = 32`` a wait
+only at ``H = 10``. With 256x512 frames back to back, 589,824 cycles pass per
 frame, exactly ``18 * W/2 * H/2``, and the long-run rate is 29.556 Mpixel/s.
 
 Throughput
 ----------
 
-Measured with the smoke bench, source always valid and sink always ready.
+Measured with the smoke bench (record 024), source always valid and sink
+always ready.
 Within a frame the rate is taken over rows 8 to ``H - 8``. Back to back it is
 taken over the second to fourth of four frames of ``H = 64``, from the first
 output beat to the last, which falls one beat short of whole frames.
