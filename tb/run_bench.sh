@@ -2,9 +2,20 @@
 # Build the nlm_top bench with Verilator and run its runs. Usage: run_bench.sh [test ...]
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+# RTL and bench from beside this script, cases from the project root above it,
+# so that the patched copy under build/ runs its own RTL on the same cases
+sources=$(cd "$(dirname "$0")/.." && pwd)
+root=$sources
+while [ ! -d "$root/tests/cases" ] && [ "$root" != / ]; do
+  root=$(dirname "$root")
+done
+[ -d "$root/tests/cases" ] || { echo "no tests/cases above $sources"; exit 1; }
 cd "$root"
-build=build/bench
+if [ "$sources" = "$root" ]; then
+  build=${BENCH_BUILD:-build/bench}
+else
+  build=${BENCH_BUILD:-$sources/bench}
+fi
 period_ns=7.518
 kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref
 
@@ -27,11 +38,11 @@ runs=(
 if [ -n "${BENCH_DUT:-}" ]; then
   dut=($BENCH_DUT)
 else
-  dut=(rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv
+  dut=("$sources"/rtl/common/*.sv "$sources"/rtl/tile/*.sv "$sources"/rtl/top/*.sv
        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-  if [ -f tb/unit/sg13g2_slgcp_1_model.v ]; then
-    dut+=(tb/unit/sg13g2_slgcp_1_model.v)
+  if [ -f "$sources/tb/unit/sg13g2_slgcp_1_model.v" ]; then
+    dut+=("$sources/tb/unit/sg13g2_slgcp_1_model.v")
   else
     dut+=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
   fi
@@ -41,7 +52,7 @@ mkdir -p "$build"
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DFUNCTIONAL \
        --top-module nlm_top_tb --Mdir "$build/obj" -o nlm_top_tb \
-       tb/nlm_top_tb.sv "${dut[@]}" > "$build/build.log" 2>&1; then
+       "$sources/tb/nlm_top_tb.sv" "${dut[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1

@@ -19,7 +19,9 @@ module apb_regs (
   output logic        commit,
   output logic        committed,
   input  logic        busy,
-  input  logic        loaded
+  input  logic        loaded,
+  input  logic        format_report,
+  output logic        format_seen
 );
 
   localparam logic [7:0] ADDR_CTRL   = 8'h00;
@@ -38,6 +40,9 @@ module apb_regs (
   logic        commit_ok_q;
   logic [31:0] read_data;
   logic [31:0] read_data_q;
+  logic        report_synced;
+  logic        format_clear;
+  logic        format_error;
 
   assign apb_pready = 1'b1;
 
@@ -54,7 +59,7 @@ module apb_regs (
   assign commit_request = apb_pwrite && apb_paddr == ADDR_CTRL && apb_pwdata[0];
 
   assign error = !mapped ||
-                 (apb_pwrite && apb_paddr == ADDR_STATUS) ||
+                 (apb_pwrite && apb_paddr == ADDR_STATUS && !apb_pwdata[3]) ||
                  (commit_request && (busy || !legal));
 
   // Response registers
@@ -104,13 +109,40 @@ module apb_regs (
     end
   end
 
+  // Format error flag
+  // format_seen is the acknowledge of the stream side's report. It resets to
+  // 1, so that a report raised before presetn is not taken for a new error,
+  // and falls once the synchronized report is low. A rising report sets the
+  // flag, ahead of a clear in the same cycle.
+  assign format_clear = write_access && apb_paddr == ADDR_STATUS && apb_pwdata[3];
+
+  sync_2ff u_report_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (format_report),
+    .q     (report_synced)
+  );
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      format_seen  <= 1'b1;
+      format_error <= 1'b0;
+    end else begin
+      format_seen <= report_synced;
+      if (report_synced && !format_seen)
+        format_error <= 1'b1;
+      else if (format_clear)
+        format_error <= 1'b0;
+    end
+  end
+
   // Read data
   always_comb begin
     read_data = '0;
     case (apb_paddr)
       ADDR_FRAME:  read_data = {3'd0, staged_height, 7'd0, staged_width};
       ADDR_FILTER: read_data = {22'd0, staged_en2, staged_en1, staged_shift2, staged_shift1};
-      ADDR_STATUS: read_data = {29'd0, loaded, committed, busy};
+      ADDR_STATUS: read_data = {28'd0, format_error, loaded, committed, busy};
       default:     read_data = '0;
     endcase
   end

@@ -75,6 +75,8 @@ module nlm_top (
   logic [3:0]  cfg_shift2;
   logic        cfg_en1;
   logic        cfg_en2;
+  logic        format_report;
+  logic        format_seen;
 
   apb_regs u_apb_regs (
     .pclk          (pclk),
@@ -96,7 +98,9 @@ module nlm_top (
     .commit        (commit),
     .committed     (committed),
     .busy          (busy),
-    .loaded        (loaded_status)
+    .loaded        (loaded_status),
+    .format_report (format_report),
+    .format_seen   (format_seen)
   );
 
   cfg_sync u_cfg_sync (
@@ -161,6 +165,7 @@ module nlm_top (
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
+    .s_axis_tlast     (s_axis_tlast),
     .s_axis_tuser     (s_axis_tuser),
     .cfg_loaded       (cfg_loaded),
     .cfg_width        (cfg_width),
@@ -180,7 +185,9 @@ module nlm_top (
     .write_memory     (input_memory),
     .write_address    (input_address),
     .write_data       (input_data),
-    .write_mask       (input_mask)
+    .write_mask       (input_mask),
+    .format_report    (format_report),
+    .format_seen      (format_seen)
   );
 
   // Scheduler

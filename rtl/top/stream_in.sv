@@ -5,7 +5,9 @@
 // Accepted beats wait in a two-entry queue and are written one pixel a cycle
 // into the ring slot of their row, in the eleven cycles of each period in
 // which pass one does not read. A row is written only once pass one has
-// released the row twelve rows back, which shares its slot.
+// released the row twelve rows back, which shares its slot. Every beat of a
+// frame is also checked against the frame's own row length, and a break is
+// reported to the APB side by a four-phase handshake.
 module stream_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +18,7 @@ module stream_in (
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
+  input  logic        s_axis_tlast,
   input  logic        s_axis_tuser,
 
   // Configuration
@@ -43,7 +46,11 @@ module stream_in (
   output logic [2:0]  write_memory,
   output logic [7:0]  write_address,
   output logic [31:0] write_data,
-  output logic [31:0] write_mask
+  output logic [31:0] write_mask,
+
+  // Format error report
+  output logic        format_report,
+  input  logic        format_seen
 );
 
   // Frame counting at the accept side
@@ -203,6 +210,44 @@ module stream_in (
           column_beat <= column_beat + 5'd1;
         end
       end
+    end
+  end
+
+  // Format check
+  // tlast must mark exactly the last beat of each row, and tuser only the
+  // first beat of the frame. The frame is still counted by its descriptor.
+  logic format_break;
+  logic format_pending;
+  logic report_acknowledge;
+  logic report_raise;
+
+  assign format_break = keeps && (s_axis_tlast != row_end || (in_frame && s_axis_tuser));
+
+  sync_2ff u_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (format_seen),
+    .q     (report_acknowledge)
+  );
+
+  // A break found while the handshake is busy waits in format_pending and
+  // raises the report again once the acknowledge has fallen.
+  assign report_raise = !format_report && !report_acknowledge && (format_break || format_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_report  <= 1'b0;
+      format_pending <= 1'b0;
+    end else begin
+      if (report_raise)
+        format_report <= 1'b1;
+      else if (report_acknowledge)
+        format_report <= 1'b0;
+
+      if (format_break && (format_report || report_acknowledge))
+        format_pending <= 1'b1;
+      else if (report_raise)
+        format_pending <= 1'b0;
     end
   end
 
