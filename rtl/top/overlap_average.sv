@@ -322,23 +322,26 @@ module overlap_average (
 
   // Ring writes
   // Pass one writes rows cy-1, cy and, in the last block row, cy+1 at their
-  // own slots. Pass two writes row cy two slots back and, in the last block
-  // row, row H-1 one slot back. That block row is the last to read the input
-  // rows there, but the next block still reads the two columns that a block
-  // writes. When pass two stops in the middle of a row, the next block has
-  // not read them yet, so the block's two columns are held back and written
-  // in a free step once the next block has gone.
+  // own slots. Pass two writes row cy two slots back (row 0 one slot back)
+  // and, in the last block row, row H-1 at the block's own slot. That block
+  // row is the last to read the input rows there, but the next block still
+  // reads the two columns that a block writes. When pass two stops in the
+  // middle of a row, the next block has not read them yet, so the block's two
+  // columns are held back and written in a free step once the next block has
+  // gone.
   logic       ring_valid;
   logic       defer;
   logic       flush;
   logic       hold [2];
   logic [7:0] hold_cx;
   logic [3:0] hold_slot;
+  logic       hold_first_row;
   logic       hold_last_row;
   logic       held_back;
   logic       release_landed;
   logic [7:0] write_cx;
   logic [3:0] slot;
+  logic       first_row_here;
   logic       last_row_here;
   logic [3:0] top_slot;
   logic [3:0] middle_slot;
@@ -357,7 +360,8 @@ module overlap_average (
                       hold[ring_column[0]] && pass2_next_cx != hold_cx + 8'd2;
   assign write_cx      = flush ? hold_cx : block_cx[ring_pass];
   assign slot          = flush ? hold_slot : block_slot[ring_pass];
-  assign last_row_here = flush ? hold_last_row : block_last_row[ring_pass];
+  assign first_row_here = flush ? hold_first_row : block_first_row[ring_pass];
+  assign last_row_here  = flush ? hold_last_row : block_last_row[ring_pass];
 
   always_comb begin
     if (ring_pass == 1'b0) begin
@@ -368,8 +372,8 @@ module overlap_average (
       bottom_used = block_last_row[0];
     end else begin
       top_slot    = slot;
-      middle_slot = slot_add(slot, -2);
-      bottom_slot = slot_add(slot, -1);
+      middle_slot = slot_add(slot, first_row_here ? -1 : -2);
+      bottom_slot = slot;
       top_used    = 1'b0;
       bottom_used = last_row_here;
     end
@@ -432,8 +436,9 @@ module overlap_average (
   always_ff @(posedge clk)
     if (defer) begin
       hold_cx       <= block_cx[1];
-      hold_slot     <= block_slot[1];
-      hold_last_row <= block_last_row[1];
+      hold_slot      <= block_slot[1];
+      hold_first_row <= block_first_row[1];
+      hold_last_row  <= block_last_row[1];
     end
 
   logic [7:0] lane_top;

@@ -130,10 +130,16 @@ module scheduler (
   // the extra row of its last block row and starve pass two at every frame
   // end. Rows are compared as signed differences of global row numbers, which
   // never drift more than a few dozen rows apart.
+  //
+  // The output check looks at the highest slot twelve back that holds an
+  // output row. In the last block row the extra row's slot holds one only in
+  // a frame of twelve rows, where it is the frame's own row 0. Waiting on that
+  // slot at other heights cost W = 24 frames two slots at every frame end.
   logic       frame1_live;
   logic [7:0] need_in;
   logic [7:0] write_row1;
   logic [7:0] previous_row1;
+  logic [7:0] output_row1;
   logic [7:0] ring_gap;
   logic [7:0] release_gap;
   logic       window_moving2;
@@ -146,7 +152,8 @@ module scheduler (
   assign need_in       = row1 + (last_row1 ? 8'd2 : 8'd4);
   assign write_row1    = row1 + (last_row1 ? 8'd1 : 8'd0);
   assign previous_row1 = write_row1 - 8'd12;
-  assign ring_gap      = ring_row - previous_row1;
+  assign output_row1   = row1 - ((last_row1 && pass1_height == 13'd12) ? 8'd11 : 8'd12);
+  assign ring_gap      = ring_row - output_row1;
   assign rows_ready1   = !(rows_in - need_in >= 8'd128);
   assign release_gap   = release2 - previous_row1;
   assign ring_free1    = (release_gap != 8'd0 && release_gap < 8'd128) ||

@@ -107,8 +107,8 @@ module stream_out (
       row             <= 13'd0;
       kind            <= EVEN;
       sequence_number <= 8'd0;
-      ring_row        <= 8'd254;
-      ring_slot       <= 4'd10;
+      ring_row        <= 8'd255;
+      ring_slot       <= 4'd11;
       beat            <= 5'd0;
       pixel           <= 3'd0;
       busy            <= 1'b0;
@@ -131,8 +131,15 @@ module stream_out (
               if (row == frame_height - 13'd2) begin
                 row       <= row + 13'd1;
                 kind      <= LAST;
-                ring_row  <= ring_row + 8'd1;
-                ring_slot <= (ring_slot == 4'd11) ? 4'd0 : ring_slot + 4'd1;
+                ring_row  <= ring_row + 8'd2;
+                ring_slot <= (ring_slot >= 4'd10) ? ring_slot - 4'd10 : ring_slot + 4'd2;
+              end else if (row == 13'd0) begin
+                // Row 2 sits in the slot just above row 0
+                row             <= row + 13'd1;
+                kind            <= HELD;
+                sequence_number <= sequence_number + 8'd1;
+                ring_row        <= ring_row + 8'd1;
+                ring_slot       <= (ring_slot == 4'd11) ? 4'd0 : ring_slot + 4'd1;
               end else begin
                 row             <= row + 13'd1;
                 kind            <= HELD;
