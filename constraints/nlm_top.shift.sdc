@@ -9,4 +9,4 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-source build/nlm_top_eco/source/constraints/nlm_top.shared.sdc
+source constraints/nlm_top.shared.sdc
