@@ -180,6 +180,15 @@ def cases():
                 (176, 8, 4, 5, 1, 1), (16, 10, 3, 3, 1, 1), (112, 8, 5, 4, 1, 1),
                 (64, 10, 4, 6, 1, 1)])
         ],
+        "back_to_back": [
+            frame(ultrasound(300 + 4 * k + n, width, height, regions=8 if width == 256 else 3),
+                  width, height, shift1, shift2)
+            for k, (width, height, shift1, shift2) in enumerate([
+                (32, 10, 4, 5), (24, 8, 3, 4), (24, 10, 5, 4), (24, 12, 4, 4),
+                (24, 64, 4, 6), (32, 8, 3, 5), (32, 12, 5, 3), (32, 64, 4, 5),
+                (40, 8, 6, 4), (40, 10, 4, 5), (256, 8, 3, 4), (256, 10, 4, 5)])
+            for n in range(4)
+        ],
     }
 
 

@@ -1469,8 +1469,66 @@ module nlm_top_tb;
       error($sformatf("the stall brought only %0d frames in flight at once", live_frames_max));
     group_end($sformatf("%0d frames, up to %0d frames in flight", mixed.frames.size(),
                         live_frames_max));
+
+    frame_periods();
     format_stays_clear("frames");
     format_frames();
+  endtask
+
+  // Four frames of each size in the case back to back. From the second frame
+  // on, the tuser beats at the output must lie exactly 18 cycles a block apart.
+  task automatic frame_periods();
+    case_vectors back_to_back;
+    load_case("back_to_back", back_to_back);
+    if (back_to_back.frames.size() % 4 != 0)
+      fatal($sformatf("back_to_back: %0d frames, not whole sets of four",
+                      back_to_back.frames.size()));
+    watchdog_limit = cycle + 20000;
+    foreach (back_to_back.frames[k])
+      watchdog_limit += 6 * 8 * back_to_back.frames[k].beats() + 1000;
+    sink_always_ready();
+
+    for (int first = 0; first < back_to_back.frames.size(); first += 4) begin
+      frame_vector frames[$] = back_to_back.frames[first:first + 3];
+      frame_vector frame = frames[0];
+      longint period = 18 * (frame.width / 2) * (frame.height / 2);
+      longint starts[4];
+      longint cycles[2];
+      real rate;
+      string size = $sformatf("%0dx%0d", frame.width, frame.height);
+      string measured;
+
+      foreach (frames[k])
+        if (frames[k].set_key() != frame.set_key())
+          fatal($sformatf("back_to_back: %s does not share the set of %s", frames[k].describe(),
+                          frame.describe()));
+
+      group_begin($sformatf("frames: four %s frames back to back, %0d cycles a frame from the second on",
+                            size, period));
+      row_start_cycles.delete();
+      run_frames(frames, 0, 1'b0, 1'b0, {"back to back ", size});
+      if (row_start_cycles.size() != 4 * frame.height) begin
+        error($sformatf("%s: %0d row starts seen, expected %0d", size, row_start_cycles.size(),
+                        4 * frame.height));
+        group_end();
+        continue;
+      end
+
+      foreach (starts[k]) starts[k] = row_start_cycles[k * frame.height];
+      for (int k = 0; k < 2; k++) begin
+        cycles[k] = starts[k + 2] - starts[k + 1];
+        if (cycles[k] != period)
+          error($sformatf("%s: frame %0d starts %0d cycles after frame %0d, expected %0d", size,
+                          k + 3, cycles[k], k + 2, period));
+      end
+      rate = real'(2 * frame.width * frame.height) / (real'(starts[3] - starts[1]) * period_ns) *
+             1000.0;
+      measured = $sformatf("%0d and %0d cycles a frame, %0.3f Mpixel/s at %0.3f ns", cycles[0],
+                           cycles[1], rate, period_ns);
+      // A failed group prints no end text, so the figures go to the log here
+      if (cycles[0] != period || cycles[1] != period) $display("INFO %s: %s", size, measured);
+      group_end(measured);
+    end
   endtask
 
   task automatic format_stays_clear(input string run);

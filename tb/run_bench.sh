@@ -3,7 +3,7 @@
 set -uo pipefail
 
 # RTL and bench from beside this script, cases from the project root above it,
-# so that the patched copy under build/ runs its own RTL on the same cases
+# so that a copy of the sources under build/ runs its own RTL on the same cases
 sources=$(cd "$(dirname "$0")/.." && pwd)
 root=$sources
 while [ ! -d "$root/tests/cases" ] && [ "$root" != / ]; do

@@ -40,7 +40,7 @@ verilator --binary --timing --assert -j 4 \
   }
 
 if [ $# -eq 0 ]; then
-  set -- $(ls "$root"/tests/cases/*.hex 2>/dev/null | grep -v tile_ || true)
+  set -- $(ls "$root"/tests/cases/*.hex 2>/dev/null | grep -v -e tile_ -e /format.hex || true)
 fi
 if [ $# -eq 0 ]; then
   echo "FAIL: no frame cases found"
