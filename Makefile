@@ -43,30 +43,17 @@ top-final: tile-views
 
 flow: top-final
 
-# Release 1.2: the format error flag as an ECO on release 1.1's routed top.
-# eco/run.sh patches a copy of the sources, synthesizes it and applies the
-# ECO to build/nlm_top/13_final.odb, which stays release 1.1's.
-.PHONY: eco-source eco clean-eco
-eco-source:
-	eco/run.sh source
-
-eco: top-final
-	eco/run.sh final
-
-clean-eco:
-	rm -rf build/nlm_top_eco
-
-# Release 1.3: spare cells on release 1.2's routed top. spares/run.sh opens
-# build/nlm_top_eco/final.odb, which stays release 1.2's.
+# Spare cells on the routed top. spares/run.sh opens build/nlm_top/13_final.odb,
+# which stays as the flow left it.
 .PHONY: spares clean-spares
-spares: eco
+spares: top-final
 	spares/run.sh final
 
 clean-spares:
 	rm -rf build/nlm_top_spares
 
-# Layout pictures of the routed levels for the run records, the top as
-# release 1.3's top with spares
+# Layout pictures of the routed levels for the run records, the top with its
+# spares
 pictures:
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_tile/13_final.gds -rd width=600 -rd routed=1 -rd out=runs/nlm_tile_routed.png
 	klayout -zz -r flow/picture.py -rd layout=build/nlm_top_spares/final.gds -rd width=1400 -rd routed=1 -rd out=runs/nlm_top_routed.png
@@ -101,24 +88,24 @@ clean-top:
 ci:
 	scripts/ci.sh
 
-# Full sign-off: every level from a clean build to GDS, the ECOs included,
+# Full sign-off: every level from a clean build to GDS, the spares included,
 # the sign-off command on the tile and the top with spares, then the
 # project's own checks across the hierarchy. Every step runs, and the target
 # fails if any of them did. The tile's sign-off (7 jobs) runs beside the
-# top's flow and ECOs (up to 8 threads), and release 1.2's timing (4 jobs),
+# top's flow (4 threads), and the timing of the top without spares (4 jobs),
 # which the path table compares with, beside the spares' route and sign-off
 # (8), so that at most 15 threads run. The runs write their figures to
 # runs/signoff.csv, which the release run then compares with.
-.PHONY: signoff signoff-run signoff-tile signoff-top signoff-eco signoff-spares signoff-eco-timing \
-        signoff-checks signoff-checks-eco signoff-checks-spares signoff-release-1.1 signoff-release-1.2 release
+.PHONY: signoff signoff-run signoff-tile signoff-top signoff-spares signoff-top-timing \
+        signoff-checks-spares release
 SIGNOFF_ARGS ?= --record
 
-signoff: clean-tile clean-top clean-eco clean-spares
+signoff: clean-tile clean-top clean-spares
 	$(MAKE) signoff-run
 
 signoff-run:
 	status=0; \
-	$(MAKE) -k -j3 signoff-tile signoff-spares signoff-eco-timing || status=1; \
+	$(MAKE) -k -j3 signoff-tile signoff-spares signoff-top-timing || status=1; \
 	$(MAKE) -k signoff-checks-spares || status=1; \
 	exit $$status
 
@@ -128,68 +115,21 @@ signoff-tile: tile-views
 signoff-spares: spares
 	signoff run signoff/nlm_top_spares.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top_spares
 
-signoff-eco-timing: eco
-	signoff run signoff/nlm_top_eco.toml --only slack -j 4 --out build/signoff/nlm_top_eco
+signoff-top-timing: top-final
+	signoff run signoff/nlm_top.toml --only slack -j 4 --out build/signoff/nlm_top
 
-# Earlier releases' tops, each with its own checks, as recorded in their
-# releases
-signoff-release-1.1:
-	$(MAKE) -k signoff-tile signoff-top
-	$(MAKE) -k signoff-checks
-
-signoff-release-1.2:
-	$(MAKE) -k signoff-tile signoff-eco
-	$(MAKE) -k signoff-checks-eco
-
+# The whole sign-off of the top without spares
 signoff-top: top-final
-	signoff run signoff/nlm_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top
+	signoff run signoff/nlm_top.toml -j 8 --out build/signoff/nlm_top
 
-signoff-eco: eco
-	signoff run signoff/nlm_top_eco.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/nlm_top_eco
-
-signoff-checks:
-	status=0; \
-	scripts/hier/flat_timing.tcl || status=1; \
-	scripts/hier/clock_tree.tcl || status=1; \
-	scripts/hier/clock_slew.tcl || status=1; \
-	scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb || status=1; \
-	scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top build/nlm_top/13_final.odb || status=1; \
-	scripts/hier/channels.tcl --nlm_top build/nlm_top/13_final.odb || status=1; \
-	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds build/nlm_top/13_final.gds || status=1; \
-	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds build/nlm_top/13_final.gds --odb build/nlm_top/13_final.odb || status=1; \
-	scripts/scan_shift/run.sh nlm_top || status=1; \
-	scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/13_final.v || status=1; \
-	scripts/four_state/run.sh nlm_top rtl build/nlm_top/13_final.v || status=1; \
-	exit $$status
-
-# The same checks on release 1.2's ECO top, with the patched constraints and
-# RTL, each in a folder of its own, beside those of release 1.1's top. Scan
+# Our own checks on the top with spares: scan shift and the floorplan and
+# scan targets with the spares left out by name, each with its bad copies,
+# the checks across the hierarchy, the utilization with and without the
+# spares, and the table of the worst paths without and with spares. Scan
 # shift runs first, so that the two scan checks never write the shared cell
-# models at once. Then the table of the worst paths before and after.
-ECO = build/nlm_top_eco
-ECO_FLAT = --signoff build/signoff --top nlm_top_eco --constraints $(ECO)/source/constraints
-signoff-checks-eco:
-	status=0; \
-	scripts/scan_shift/run.sh nlm_top_eco || status=1; \
-	HIER_FOLDER=build/hier/eco_flat_timing scripts/hier/flat_timing.tcl $(ECO_FLAT) || status=1; \
-	HIER_FOLDER=build/hier/eco_clock_tree scripts/hier/clock_tree.tcl $(ECO_FLAT) || status=1; \
-	HIER_FOLDER=build/hier/eco_clock_slew scripts/hier/clock_slew.tcl $(ECO_FLAT) || status=1; \
-	HIER_FOLDER=build/hier/eco_hold_buffers scripts/hier/hold_buffers.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(ECO)/final.odb || status=1; \
-	HIER_FOLDER=build/hier/eco_utilization scripts/hier/utilization.tcl --nlm_tile build/nlm_tile/13_final.odb --nlm_top $(ECO)/final.odb || status=1; \
-	HIER_FOLDER=build/hier/eco_channels scripts/hier/channels.tcl --nlm_top $(ECO)/final.odb || status=1; \
-	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds $(ECO)/final.gds || status=1; \
-	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds $(ECO)/final.gds --odb $(ECO)/final.odb --report build/hier/eco_antenna_strict/report.txt || status=1; \
-	scripts/four_state/run.sh --rtl $(ECO)/source/rtl --tile build/nlm_tile/13_final.v nlm_top rtl $(ECO)/final.v || status=1; \
-	eco/path_table.sh build/signoff/nlm_top build/signoff/nlm_top_eco || status=1; \
-	exit $$status
-
-# The same checks on release 1.3's top with spares, with the patched
-# constraints and RTL of release 1.2: scan shift and the floorplan and scan
-# targets with the spares left out by name, each with its bad copies, the
-# utilization with and without the spares, then the path table against
-# release 1.2 and the checksums of releases 1.1 and 1.2.
+# models at once.
 SPARES = build/nlm_top_spares
-SPARES_FLAT = --signoff build/signoff --top nlm_top_spares --constraints $(ECO)/source/constraints
+SPARES_FLAT = --signoff build/signoff --top nlm_top_spares --constraints constraints
 signoff-checks-spares:
 	status=0; \
 	scripts/scan_shift/run.sh nlm_top_spares || status=1; \
@@ -204,27 +144,20 @@ signoff-checks-spares:
 	HIER_FOLDER=build/hier/spares_channels scripts/hier/channels.tcl --nlm_top $(SPARES)/final.odb || status=1; \
 	$(PYTHON_EXE) scripts/hier/tm2_spacing.py --gds $(SPARES)/final.gds || status=1; \
 	$(PYTHON_EXE) scripts/hier/antenna_strict.py --gds $(SPARES)/final.gds --odb $(SPARES)/final.odb --report build/hier/spares_antenna_strict/report.txt || status=1; \
-	scripts/four_state/run.sh --rtl $(ECO)/source/rtl --tile build/nlm_tile/13_final.v nlm_top rtl $(SPARES)/final.v || status=1; \
-	eco/path_table.sh build/signoff/nlm_top_eco build/signoff/nlm_top_spares $(SPARES)/reports/paths.txt "release 1.2" "with spares" || status=1; \
-	scripts/release_sums.sh || status=1; \
+	scripts/four_state/run.sh --tile build/nlm_tile/13_final.v nlm_top rtl $(SPARES)/final.v || status=1; \
+	eco/path_table.sh build/signoff/nlm_top build/signoff/nlm_top_spares $(SPARES)/reports/paths.txt "without spares" "with spares" || status=1; \
 	exit $$status
 
 # The release bars on the tile and the top with spares, on the databases of
 # make signoff, in folders of their own (7 and 8 jobs). The command compares
 # each figure with the record that make signoff wrote, and will not record in
-# the same run. Earlier releases' bars have targets of their own.
-.PHONY: release-tile release-top release-eco release-spares
+# the same run.
+.PHONY: release-tile release-spares
 release:
 	$(MAKE) -k -j2 release-tile release-spares
 
 release-tile:
 	signoff run signoff/nlm_tile.toml -j 7 --release --out build/release/nlm_tile
-
-release-top:
-	signoff run signoff/nlm_top.toml -j 8 --release --out build/release/nlm_top
-
-release-eco:
-	signoff run signoff/nlm_top_eco.toml -j 8 --release --out build/release/nlm_top_eco
 
 release-spares:
 	signoff run signoff/nlm_top_spares.toml -j 8 --release --out build/release/nlm_top_spares
@@ -245,7 +178,7 @@ handoff: handoff-views
 handoff-views:
 	$(if $(HANDOFF_MISSING),$(error missing $(HANDOFF_MISSING): run the flow through $(HANDOFF_STAGE) first))
 	HANDOFF_STAGE=$(HANDOFF_STAGE) flow/handoff/run.sh
-	HANDOFF_TOP=build/nlm_top_spares eco/handoff.sh
+	HANDOFF_TOP=build/nlm_top_spares HANDOFF_SOURCE=. eco/handoff.sh
 
 # Both checks run even when the first one fails.
 handoff-checks:

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# Hand-off views of an ECO top (release 1.2's, or release 1.3's with spares
-# in HANDOFF_TOP), which replace release 1.1's top beside the unchanged tile
-# views. The release's own hand-off scripts are run unchanged, from a folder
-# in which build/nlm_top/final and constraints/ are the ECO's database and
-# the patched constraints.
+# Hand-off views of a top that the flow's final stage did not write (release
+# 1.2's ECO top, or the top with spares in HANDOFF_TOP), which replace the
+# flow's top beside the tile views. The hand-off scripts are run unchanged,
+# from a folder in which build/nlm_top/final and constraints/ are that top's
+# database and the constraints of the sources in HANDOFF_SOURCE (release
+# 1.2's patched copy unless given).
 set -euo pipefail
 
 root=$(pwd)
 eco=${HANDOFF_TOP:-build/nlm_top_eco}
-source=build/nlm_top_eco/source
+source=${HANDOFF_SOURCE:-build/nlm_top_eco/source}
 out=build/handoff/nlm_top
 work=build/handoff_work/eco
 logs=build/handoff_work/logs
@@ -60,7 +61,7 @@ manifest=build/handoff/manifest.txt
 {
   grep -v '^nlm_top/' $manifest | sed '/^$/,$d'
   if [ -f $eco/spares.txt ]; then
-    echo "The top is release 1.3's: spare cells on release 1.2's routed top ($eco/final), spare list in nlm_top/nlm_top.spares.txt."
+    echo "The top carries spare cells on its routed database ($eco/final), spare list in nlm_top/nlm_top.spares.txt."
   else
     echo "The top is release 1.2's: the format error ECO on release 1.1's routed top ($eco/final)."
   fi

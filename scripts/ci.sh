@@ -80,20 +80,15 @@ step tile-unit bash tb/unit/run_tile.sh
 step cfg-unit bash tb/unit/run_cfg.sh
 
 # Sign-off function checks, once for each RTL and bench: the tile with its
-# own bench, release 1.1's top, and release 1.2's patched top, which the top
-# with spares shares (its lock and design are checked on their own). They
-# run side by side with 6, 6 and 3 jobs.
-step eco-source eco/run.sh source
+# own bench and the top, which the top with spares shares (its lock and
+# design are checked on their own). They run side by side with 10 and 4 jobs.
 start signoff-top verdict build/ci/signoff-top.out \
-  signoff run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff/nlm_top
-start signoff-eco verdict build/ci/signoff-eco.out \
-  signoff run signoff/nlm_top_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff/nlm_top_eco
+  signoff run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/signoff/nlm_top
 start signoff-tile verdict build/ci/signoff-tile.out \
-  signoff run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff/nlm_tile
+  signoff run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/nlm_tile
 collect
 step signoff-spares verdict build/ci/signoff-spares.out \
   signoff run signoff/nlm_top_spares.toml --only lock,design -j 2 --out build/ci/signoff/nlm_top_spares
-step four-state-eco bash scripts/four_state/run.sh --rtl build/nlm_top_eco/source/rtl nlm_top rtl
 
 # Tile from a clean build through placement, with the floorplan and scan checks
 step flow-tile make ci-flow
@@ -114,7 +109,6 @@ step four-state-tile bash scripts/four_state/run.sh nlm_tile rtl build/nlm_tile/
 step four-state-top bash scripts/four_state/run.sh nlm_top rtl build/nlm_top/1_synth.v
 step four-state-selftest bash scripts/four_state/run.sh --self-test nlm_tile rtl build/nlm_tile/1_synth.v
 step hier-selftest bash scripts/hier/self_test.sh
-step release-sums-selftest bash scripts/release_sums.sh --self-test
 
 echo
 if [ $failed -gt 0 ]; then

@@ -90,11 +90,6 @@ what = "constant_output"
 names = ["apb_pready"]
 reason = "the register file answers every transfer with no wait state"
 
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tlast"]
-reason = "the input counts each frame by its descriptor, so tlast is not used (specification, frames)"
-
 # Configuration handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -115,6 +110,21 @@ scheme = "qualified"
 from = ["u_cfg_sync.held_set"]
 to = ["u_cfg_sync.cfg_width", "u_cfg_sync.cfg_height", "u_cfg_sync.cfg_shift1", "u_cfg_sync.cfg_shift2", "u_cfg_sync.cfg_en1", "u_cfg_sync.cfg_en2"]
 reason = "held_set is written by a commit only while the handshake is idle and stays unchanged until the acknowledge returns. The compute copy is clocked through u_compute_gate, whose enable is the synchronized request (u_request_sync.stage2) before the acknowledge flop follows it"
+
+# Format error report
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.format_report"]
+to = ["u_apb_regs.u_report_sync.stage1"]
+stages = 2
+reason = "report of the format error handshake, a clk flop that enters the two-stage u_report_sync on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.format_seen"]
+to = ["u_stream_in.u_seen_sync.stage1"]
+stages = 2
+reason = "acknowledge of the format error handshake, a pclk flop that enters the two-stage u_seen_sync on clk"
 
 # Resets
 [[crossing]]

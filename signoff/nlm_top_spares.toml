@@ -1,19 +1,19 @@
-# Release 1.3: spare cells on release 1.2's routed top
+# The top with spare cells, added to its routed database
 include = "signoff/nlm_top.limits.toml"
-design = "designs/nlm_top_eco.json"
+design = "designs/nlm_top.json"
 
 [files]
-synth = "build/nlm_top_eco/1_synth.v"
+synth = "build/nlm_top/1_synth.v"
 odb = "build/nlm_top_spares/final.odb"
 gds = "build/nlm_top_spares/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/nlm_top_eco/source/constraints/nlm_top.func.sdc"]
+sdc = ["constraints/nlm_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/nlm_top_eco/source/constraints/nlm_top.shift.sdc"]
+sdc = ["constraints/nlm_top.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -149,17 +149,17 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "with test_mode at 1, u_reset_sync and u_preset_sync pass the raw resets to every register with an asynchronous reset in their domain, so that a zero shifted through their stages never resets a register"
 
-# Release 1.2's routed top, to which the spares are added
+# The routed top, to which the spares are added
 [frozen]
-start = "build/nlm_top_eco/final.odb"
+start = "build/nlm_top/13_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_c*"]
-reason = "release 1.3 adds spare cells and their tie cells in the gaps of release 1.2's routed top and moves no released cell. Every spare flop's clock pin is tied low through its cluster's tie cell, which the clock tree check counts as an added sink, so the spares are excepted while the tree of every released cell is kept"
+reason = "the spares stage adds spare cells and their tie cells in the gaps of the routed top and moves none of its cells. Every spare flop's clock pin is tied low through its cluster's tie cell, which the clock tree check counts as an added sink, so the spares are excepted while the tree of every other cell is kept"
 
 # Targets of the change, set from the cluster map before the run: 37
 # clusters of 13 spares and 5 tie cells (666 cells), and one repair round of
-# up to 10 cells. No released cell may be removed or moved. The router may
-# move only released nets with wires on Metal1 to Metal3 in a tie net's box
+# up to 10 cells. No cell of the routed top may be removed or moved. The
+# router may move only its nets with wires on Metal1 to Metal3 in a tie net's box
 # (4,989 in the map).
 [[goal]]
 figure = "cells_added"

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 set build build/nlm_top_spares
-set constraints build/nlm_top_eco/source/constraints
+set constraints constraints
 
 read_views
 read_db $build/spares.odb
@@ -11,7 +11,7 @@ utl::teeStringBegin
 set failed [catch {read_sdc $constraints/nlm_top.func.sdc} message]
 set text [utl::teeStringEnd]
 if {$failed || [regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $text line]} {
-  utl::error FLW 210 "patched functional SDC: $message $text"
+  utl::error FLW 210 "functional SDC: $message $text"
 }
 set_propagated_clock [all_clocks]
 set_parasitics

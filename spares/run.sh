@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Release 1.3: spare cells on release 1.2's routed top. Each step reruns only
-# when the hash of its inputs differs from the stamp of its last run.
+# Spare cells on the routed top. Each step reruns only when the hash of its
+# inputs differs from the stamp of its last run.
 set -euo pipefail
 
 build=build/nlm_top_spares
-release=build/nlm_top_eco
+release=build/nlm_top
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 target=${1:-final}
@@ -44,8 +44,8 @@ openroad_step() {
     || { echo "nlm_top_spares $name: failed, see $build/logs/$name.log" >&2; tail -5 $build/logs/$name.log >&2; exit 1; }
 }
 
-# Spare clusters, their ties and route on release 1.2's final database
-if step spares $release/final.stamp $release/final.odb spares/spares.tcl flow/common.tcl flow/nlm_top/settings.tcl; then
+# Spare clusters, their ties and route on the top's final database
+if step spares $release/13_final.stamp $release/13_final.odb spares/spares.tcl flow/common.tcl flow/nlm_top/settings.tcl; then
   openroad_step spares spares/spares.tcl
   done_step spares
 fi
@@ -53,7 +53,7 @@ fi
 
 # DEF, netlist, GDS and extraction
 if step final $build/spares.stamp spares/final.tcl flow/common.tcl flow/nlm_top/settings.tcl \
-     $release/source/constraints/nlm_top.func.sdc; then
+     constraints/nlm_top.func.sdc; then
   openroad_step final spares/final.tcl
   done_step final
 fi

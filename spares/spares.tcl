@@ -1,12 +1,12 @@
-# Release 1.3: spare cells in the base layers of release 1.2's routed top
+# Spare cells in the base layers of the routed top
 source flow/common.tcl
 set ::clock_tree_built 1
-set release build/nlm_top_eco
+set release build/nlm_top
 set build build/nlm_top_spares
 file mkdir $build/reports
 
 read_views
-read_db $release/final.odb
+read_db $release/13_final.odb
 set block [odb_block]
 set db [ord::get_db]
 
@@ -661,7 +661,7 @@ global_connect
 check_supplies
 write_db $build/spares.odb
 
-# Figures against release 1.2
+# Figures against the routed top
 set moved {}
 set added 0
 foreach inst [$block getInsts] {

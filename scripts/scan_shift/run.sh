@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed level. Usage: run.sh [--self-test] [--spares LIST] LEVEL
 # nlm_top_eco is release 1.2's ECO top, whose new flops shift as one segment
-# of each clock. nlm_top_spares is that top with spare cells, which are on no
+# of each clock. nlm_top_spares is the top with spare cells, which are on no
 # chain and are checked against their list (build/nlm_top_spares/spares.txt
 # unless --spares names another).
 set -uo pipefail
@@ -99,7 +99,6 @@ added=0
 spares=()
 if [ "$level" = nlm_top_spares ]; then
   top=nlm_top
-  added=4
   spare_list=${spare_list:-build/nlm_top_spares/spares.txt}
   [ -f "$spare_list" ] || fail "no spare list at $spare_list"
   spares=(--spares "$spare_list")
