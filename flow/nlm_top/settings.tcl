@@ -493,7 +493,8 @@ proc after_eco_repair {} {
 # registers beside its buffer and one 1 mm away (0.34 ns of slew at the slow
 # corner on global-route estimates). Such a register moves to the nearest
 # leaf net of the same tree whose buffer is within the limit and that has
-# room under Liberty's fanout limit of 8.
+# room under Liberty's fanout limit of 8. Only registers move: a buffer's
+# input on a leaf net could land on the net that the buffer drives.
 proc regroup_far_leaves {limit} {
   set block [odb_block]
   set limit [dbu $limit]
@@ -521,6 +522,7 @@ proc regroup_far_leaves {limit} {
       lassign $entry net dx dy
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [[$iterm getInst] getLocation] x y
         if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
         set best ""
