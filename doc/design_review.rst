@@ -378,3 +378,31 @@ killed by a tile bench.
        after, in the release run (record 023: 666 cells added against 676,
        534 nets rerouted against 4,989, no repair round, no path moved by
        more than 23 ps)
+
+Release 1.4
+-----------
+
+Release 1.4 moves output row ``H - 1`` and the next frame's row 0 to other
+slots of pass two's ring and lets pass one's output check look only at slots
+that hold an output row (*NLM filter top-level microarchitecture*, sections
+Output order and Frame end). The change was reviewed on its own, against the
+specification, the microarchitecture and the RTL before and after, by
+working cases through it and by simulation with a monitor that follows every
+byte of pass two's ring and flags any unread output row or unread input row
+that is written over. The monitor was seen to fire on two broken copies (the
+check twelve rows too far back, and the ``H = 12`` case left out).
+
+No fault was found. The reviewer found sound: every order of heights 8, 10,
+12 and 14 at widths 8 to 256 and mixed widths, with and without output
+stalls and input gaps (768 runs); output stalls of 40 to 2,500 cycles started
+at every frame end, with pass two held back in the middle of a row, also in a
+frame's last block row (3,530 runs); 500 random sequences of two to seven
+frames with stalls up to 20,000 cycles and resets, none of which hung; frames
+of more than 256 rows; the first frame after reset (``ring_row`` 255 is slot
+``B - 1``); the ``H = 12`` rule whatever the heights of earlier frames, since
+the extra row's slot holds an output row only when ``H = 12``; no cycle of
+waits at ``H = 12``; and the readiness registered twice, since every pointer
+it reads only moves forward. Frames of one size back to back took exactly
+``18 * W/2 * H/2`` cycles at every width from 24 to 256 in steps of 8 at ten
+heights from 8 to 32. The only note was the smoke bench's default list,
+which ran ``format.hex`` that it cannot read; it now leaves it out.
