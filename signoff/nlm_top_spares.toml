@@ -156,14 +156,14 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_c*"]
 reason = "the spares stage adds spare cells and their tie cells in the gaps of the routed top and moves none of its cells. Every spare flop's clock pin is tied low through its cluster's tie cell, which the clock tree check counts as an added sink, so the spares are excepted while the tree of every other cell is kept"
 
-# Targets of the change, set from the cluster map before the run: 37
-# clusters of 13 spares and 5 tie cells (666 cells), and one repair round of
+# Targets of the change, set from the cluster map before the run: 40
+# clusters of 13 spares and 5 tie cells (720 cells), and one repair round of
 # up to 10 cells. No cell of the routed top may be removed or moved. The
-# router may move only its nets with wires on Metal1 to Metal3 in a tie net's box
-# (4,989 in the map).
+# router may move only its nets with wires on Metal1 to Metal3 in a tie net's
+# box (4,281 in the map).
 [[goal]]
 figure = "cells_added"
-max = 676
+max = 730
 
 [[goal]]
 figure = "cells_removed"
@@ -175,4 +175,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4989
+max = 4281

@@ -455,13 +455,27 @@ puts "clusters: [llength $clusters]"
 
 # Spares
 # Each cluster is fitted again on the gaps that the clusters west of it left.
+# Where those took its room, it goes to the nearest candidate site at which
+# it still fits, and the reach check below judges the cover again.
 set spares {}
 set ties {}
 foreach cluster $clusters {
   lassign $cluster name x y
   set places [fit_cluster $x $y]
   if {$places eq ""} {
-    utl::error FLW 202 "cluster $name no longer fits at its site"
+    set nearest [lsort -real -index 0 [lmap site $sites {
+      lassign $site site_x site_y
+      list [expr {abs($site_x - $x) + abs($site_y - $y)}] $site_x $site_y
+    }]]
+    foreach entry $nearest {
+      lassign $entry distance site_x site_y
+      set places [fit_cluster $site_x $site_y]
+      if {$places ne ""} break
+    }
+    if {$places eq ""} {
+      utl::error FLW 202 "cluster $name fits at no candidate site"
+    }
+    puts [format "cluster %s moved %.1f um to a site where it still fits" $name [microns [expr {int($distance)}]]]
   }
   carve $places
   foreach place $places {
