@@ -115,7 +115,7 @@ written before clock tree synthesis has no clock buffers to follow.
 Spare cells
 ~~~~~~~~~~~
 
-The level ``nlm_top_spares`` is the ECO top with spare cells added to its
+The level ``nlm_top_spares`` is the top with spare cells added to its
 routed database (``build/nlm_top_spares/final.odb``). Its spare flops are scan
 flops with a reset whose ``CLK``, ``D``, ``SCD`` and ``SCE`` are tied low and
 whose ``RESET_B`` is tied high. They are on no chain and their scan enable does
@@ -139,8 +139,7 @@ ties                       a spare flop's ``CLK``, ``D``, ``SCD`` or ``SCE`` is
                            and ``sg13g2_tiehi`` outputs)
 =========================  ====================================================
 
-Every other flop must still be on a chain, and the ECO's segment is allowed
-for as in ``nlm_top_eco``. The two checks are run as follows, and
+Every other flop must still be on a chain. The two checks are run as follows, and
 ``--spares LIST`` or ``SPARE_LIST`` names another list:
 
 .. code-block:: sh
@@ -205,17 +204,17 @@ nlm_tile        ``8_detail_place``  pass, chains of 1029, 1029, 1029,  27 s
 nlm_tile        self-test           pass                               65 s
 nlm_top         ``8_detail_place``  fail                               4 s
 nlm_top         ``13_final``        pass, chains of 4849, 4850, 4849,  n/a
-                                    4854 and 99 flops (records 017
-                                    and 019)
-nlm_top_spares  ``final``           pass, chains of 4849, 4854, 4849,  154 s
-                                    4854 and 103 flops, with 74 spare
-                                    flops off the chains
-nlm_top_spares  self-test           pass                               325 s
+                                    4854 and 99 flops (release 1.1,
+                                    records 017 and 019)
+nlm_top_spares  ``final``           pass, chains of 4852, 4852, 4852,  163 s
+                                    4857 and 103 flops, with 80 spare
+                                    flops off the chains (record 026)
+nlm_top_spares  self-test           pass (record 026)                  388 s
 ==============  ==================  =================================  ========
 
-The spares top has 666 spare cells in 37 clusters, 74 of them flops. The
-floorplan check passes on it with the same 74 spare flops and chains of 733,
-738, 733, 734 and 103 own flops. Before the database existed, both checks were
+The spares top of record 026 has 720 spare cells in 40 clusters, 80 of them
+flops. The floorplan check passes on it with the same 80 spare flops and
+chains of 736, 736, 736, 737 and 103 own flops. Before the database existed, both checks were
 also tried on a copy of ``nlm_top_eco`` with 3 spare flops, 6 spare gates and 4
 tie cells, unrouted. Without the spare list both scan checks fail on that copy
 with 3 scan flops on no chain, and this one also with 3 whose ``SCE`` does not

@@ -236,8 +236,9 @@ A top with spare cells is given its spare list with ``--spares``. The top's
 figure is then also reported without the cells named ``spare_c*``, and the
 target is judged on the figure with them. The list must name exactly the spare
 cells of the database, or the check misses, and a line that does not parse
-stops it. ``nlm_top_spares`` reads 47.90% with its 666 spare cells (9734
-um2) and 46.74% without them, which is the ECO top's own figure.
+stops it. ``nlm_top_spares`` reads 48.31% with its 720 spare cells (10,524
+um2) and 47.06% without them, which is the routed top's own figure (record
+026).
 
 Seen to fail on the fixtures: a tile at 64.94%, a top at 60.96%, a top at
 54.85% with its spare cells (49.77% without), and a spare list without one of

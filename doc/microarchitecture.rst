@@ -238,16 +238,21 @@ block row, ``H - 1`` as well), both column by column, but the stream must send
 
 - odd rows (``cy - 1``) in the held byte of the row memory,
 - even rows (``cy``) in pass two's ring, in the slot of input row ``cy - 2``,
-- row ``H - 1`` in pass two's ring, in the slot of input row ``H - 3``.
+  except row 0, which takes the slot just below the frame (``B - 1``),
+- row ``H - 1`` in pass two's ring, in the slot of input row ``H - 2``.
 
-Block row ``j`` is the last to read input rows ``cy - 2`` and ``H - 3``, so
-these slots become output rows column by column behind the window. The output
-row of slot ``q`` then stays until the stream has read it, and pass one's next
-input row for that slot (``q + 12``) waits for that. The slots taken by output
-rows have strictly increasing global numbers in stream order: ``B - 2`` for row
-0, then ``+2`` per even row, ``B + H - 3`` for row ``H - 1`` and ``B + H - 2`` for
+Block row ``j`` is the last to read input rows ``cy - 2`` and ``H - 2``, and the
+first block row reads nothing of the previous frame, so these slots become
+output rows column by column behind the window. The output row of slot ``q``
+then stays until the stream has read it, and pass one's next input row for that
+slot (``q + 12``) waits for that. The slots taken by output rows have strictly
+increasing global numbers in stream order: ``B - 1`` for row 0, ``B`` for row 2,
+then ``+2`` per even row, ``B + H - 2`` for row ``H - 1`` and ``B + H - 1`` for
 the next frame's row 0. Pass one therefore needs just one comparison with
-``ring_row``.
+``ring_row``, against the highest of its slots that holds an output row. That
+is the slot of row ``cy`` except in the last block row of a frame of ``H = 12``,
+where the extra row ``cy + 1`` lands on the frame's own row 0. At other heights
+the extra row's slot holds an input row only, which the release check covers.
 
 The stream reads one pixel per access, eight per beat, as rows in raster order.
 In each block row it first sends the even row of the previous block row from the
@@ -307,22 +312,27 @@ Frame end
 ---------
 
 The last block row of pass two finishes rows ``H - 3`` (held bytes), ``H - 2``
-and ``H - 1`` (two ring slots). None of these places is used by the next frame's
-first block rows, so pass two starts the next frame in the very next slot. The
-next frame's row 0 goes into the slot of the old frame's input row ``H - 2``,
-and its row 1 into the held bytes, which the stream has long finished with by
-then. The stream lags by one extra ring row at the frame boundary (``H - 2`` and
-``H - 1`` both come from the ring) and catches up within the next block row,
-because it reads odd rows faster than pass two makes them.
+and ``H - 1`` (the ring slots of input rows ``H - 4`` and ``H - 2``). None of
+these places is used by the next frame's first block rows, so pass two starts
+the next frame in the very next slot. The next frame's row 0 goes into the slot
+of the old frame's input row ``H - 1``, and its row 1 into the held bytes, which
+the stream has long finished with by then. The stream lags by one extra ring
+row at the frame boundary (``H - 2``, ``H - 1`` and the next row 0 all come from
+the ring) and catches up over the next block rows, because it reads odd rows
+faster than pass two makes them.
 
-So from ``W = 40`` there is no wait at frame ends, and at ``W = 32`` a wait
-only at ``H = 10``. With 256x512 frames back to back, 589,824 cycles pass per
-frame, exactly ``18 * W/2 * H/2``, and the long-run rate is 29.556 Mpixel/s.
+In frames of ``H = 10`` back to back, pass one's last block row writes row
+``H - 1`` into the slot of the previous frame's input row ``H - 3`` while the
+stream may still be in the previous frame's last rows. That slot holds no
+output row, so pass one goes on. Row ``H - 1`` is kept in the slot of ``H - 2``
+rather than ``H - 3`` for this reason.
+
+So from ``W = 24`` there is no wait at frame ends (see Throughput).
 
 Throughput
 ----------
 
-Measured with the smoke bench (record 024), source always valid and sink
+Measured with the smoke bench (record 025), source always valid and sink
 always ready.
 Within a frame the rate is taken over rows 8 to ``H - 8``. Back to back it is
 taken over the second to fourth of four frames of ``H = 64``, from the first
@@ -333,17 +343,17 @@ output beat to the last, which falls one beat short of whole frames.
 ==========  ===================  =====================
 8           13.1 Mpixel/s        13.5 Mpixel/s
 16          23.6 Mpixel/s        23.9 Mpixel/s
-24          29.556 Mpixel/s      29.40 Mpixel/s
+24          29.556 Mpixel/s      29.554 Mpixel/s
 32          29.556 Mpixel/s      29.553 Mpixel/s
 64          29.556 Mpixel/s      29.554 Mpixel/s
-256         29.556 Mpixel/s      29.556 Mpixel/s
+256         29.556 Mpixel/s      29.555 Mpixel/s
 ==========  ===================  =====================
 
-Counted between the first output beats of successive frames, a frame of
-``W = 40`` or more takes exactly ``18 * W/2 * H/2`` cycles at every height tried,
-and so does ``W = 32`` except at ``H = 10``, where it takes 18 cycles more
-(29.19 Mpixel/s). At ``W = 24`` a frame takes 36 cycles more, and 54 at
-``H = 10`` (28.15 Mpixel/s), but none at ``H = 12``.
+Counted between the first output beats of successive frames of one size, a
+frame of ``W = 24`` or more takes exactly ``18 * W/2 * H/2`` cycles at every size
+measured (record 025 lists them, from 24x8 to 256x512), which gives
+29.556 Mpixel/s in the long run. At ``H = 10`` a frame of ``W = 8`` takes 648
+cycles and one of ``W = 16`` 828.
 
 A block row of a narrow frame is not much longer than the result latency (about
 70 cycles). At ``W = 8`` and ``16`` the two passes cannot find a lead that

@@ -651,10 +651,11 @@ make target                what it runs
 ``pictures``               the layout pictures in ``runs/``
 ``handoff``                the hand-off views in ``build/handoff/`` from
                            the final databases, and their checks
-``eco``                    release 1.2's ECO on the routed top
-                           (``eco/run.sh``)
-``signoff``                both levels and the ECO from a clean build, the
-                           sign-off command and the project's own checks
+``spares``                 the spare cells on the routed top
+                           (``spares/run.sh``)
+``signoff``                both levels and the spares from a clean build,
+                           the sign-off command and the project's own
+                           checks
 ``check-floorplan``        ``scripts/check_floorplan.tcl`` on both levels
 ``test-check-floorplan``   three bad copies of the placed tile, each of
                            which the check must reject
@@ -662,13 +663,16 @@ make target                what it runs
                            bad-input test (about 2 minutes)
 =========================  =================================================
 
-Release 1.2 ECO
----------------
+Functional ECO
+--------------
 
-Release 1.2 adds ``FORMAT_ERROR`` as a functional ECO on release 1.1's routed
-top, so ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` stay as they were and
-``make top-final`` still rebuilds release 1.1. ``eco/run.sh`` takes four
-steps, each rerun only when the hash of its inputs changes:
+Release 1.2 added ``FORMAT_ERROR`` as a functional ECO on release 1.1's routed
+top. From release 1.4 the change is part of ``rtl/``, ``tb/`` and
+``constraints/``, and the top is laid out from them, so ``eco/`` is no longer
+part of the build. Its scripts and patches run at commit 0c688d2, where
+``rtl/`` still held release 1.1, and they show how a functional change is
+made on a routed top. ``eco/run.sh`` takes four steps, each rerun only when
+the hash of its inputs changes:
 
 #. ``source`` copies the RTL, the testbench and the constraints into
    ``build/nlm_top_eco/source`` and applies the patches in ``eco/``.
@@ -727,12 +731,12 @@ release 1.2.
 Spare cells
 -----------
 
-Release 1.3 puts spare cells into the top's base layers, so that a later
-logic fix can be made by rewiring metal only. ``spares/spares.tcl`` adds
-them as an ECO on release 1.2's routed top, ``build/nlm_top_eco/final.odb``,
-which stays as it was. The top with spares (``build/nlm_top_spares/final``)
-is the frozen base for later metal-only changes. No released cell moves,
-and the logic and the registers are release 1.2's.
+The top carries spare cells in its base layers, so that a later logic fix
+can be made by rewiring metal only. ``spares/spares.tcl`` adds them after
+routing, as an ECO on the top's routed database, ``build/nlm_top/13_final.odb``,
+which stays as the flow left it. The top with spares
+(``build/nlm_top_spares/final``) is the base for later metal-only changes. No
+cell of the routed top moves, and the logic and the registers are its own.
 
 The tile has no spares. It fills 57.89% of its core against a ceiling of
 58%, so spares there would need a larger tile outline and a new tile
@@ -791,17 +795,21 @@ the placement:
    until all 3,041 are covered. A site whose registers the others all reach
    is then dropped.
 #. A cluster may serve at most 200 registers (one spare flop for every 100);
-   the busiest one over that would be split. In release 1.3 none was.
-#. Clusters are numbered ``c01`` to ``c37`` from west to east, and each is
-   fitted for good on the gaps that the clusters before it left.
+   the busiest one over that would be split. On the top of release 1.4 none
+   was.
+#. Clusters are numbered ``c01`` to ``c40`` from west to east, and each is
+   fitted for good on the gaps that the clusters before it left. Where those
+   took its room, it moves to the nearest candidate site at which it still
+   fits, and the reach is checked again on the placed clusters. On the top
+   of release 1.4, ``c15`` moved 24 um.
 
-The cover needs 37 clusters, against the plan's estimate of about 24: along
-the strip a Manhattan reach of 150 um spans only about 140 um of it, and
-the margins and the east end need their own. The 37 clusters hold 481 spares
-and 185 tie cells, 666 cells and 9,734 um2, which is 4.4% of the top's
-15,296 synthesized cells and 2.5% of its cell area. The nearest cluster of
-the worst-placed register lies 149.8 um away, and the farthest spare
-77.8 um from its cluster's centre. ``runs/nlm_top_spares.png`` shows the
+The cover needs 40 clusters for the top's 3,048 registers, against the
+plan's estimate of about 24: along the strip a Manhattan reach of 150 um
+spans only about 140 um of it, and the margins and the east end need their
+own. The 40 clusters hold 520 spares and 200 tie cells, 720 cells and
+10,524 um2, which is 4.7% of the top's 15,475 synthesized cells. The nearest
+cluster of the worst-placed register lies 149.7 um away, and the farthest
+spare 67.7 um from its cluster's centre. ``runs/nlm_top_spares.png`` shows the
 map, and the spare list gives every cell's place.
 
 Ties and route
@@ -818,9 +826,9 @@ detailed router routes them among the kept wires. The plan asked for Metal1
 and Metal2 alone, but Metal1 is the cells' own layer and Metal2 runs
 upright, so each sideways hop takes Metal3, and the router cannot be held
 to fewer layers on a routed database (it stops with DRT-0415 on every
-released net). The router still moved the wires of some released nets near
-the ties, and took 19 of the 185 tie nets above Metal3 or out of their box
-(record 022, the same in the release run of record 023). Routing the ties
+released net). The router still moved the wires of 447 nets near the ties,
+and took 26 of the 200 tie nets above Metal3 or out of their box (record
+026; 19 of 185 on release 1.3's top). Routing the ties
 in a scratch session read from the DEF, with every released net made
 special so that its wires are held, and splicing the tie wiring back into
 the DEF, may keep them on two layers and leave released wires alone. It has
@@ -831,8 +839,8 @@ SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
 (``spares.txt``: instance, cell, lower-left corner in um, cluster). The
 plan allows one repair round of at most 10 cells, counted apart from the
 spares, should the new wires cost a released path its slack. The script has
-none, since none was needed: on the ECO's own extraction setup stays at
-+0.164 ns and hold goes from +0.055 to +0.051 ns (records 022 and 023).
+none, since none was needed: on OpenROAD's own extraction setup goes from
++0.025 to +0.015 ns and hold from +0.066 to +0.063 ns (record 026).
 
 Using a spare
 ~~~~~~~~~~~~~

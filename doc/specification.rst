@@ -138,15 +138,15 @@ block finishes four output pixels on average, so a pixel leaves every 4.5
 cycles: 29.56 Mpixel/s at 133 MHz. The scheduler issues a block only when all
 rows that it reads are in the line buffer of its pass and the results of every
 block in flight have room, and otherwise leaves the slot idle. From ``W = 24``
-no slot is idle in steady state within a frame, at row ends and block-row
-changes included. The tiles never stall, so output backpressure is handled by
+no slot is idle in steady state, at row ends, block-row changes and the ends of
+frames of one size that follow each other without a gap included. The tiles never stall, so output backpressure is handled by
 credits. A stalled output holds back pass two, which fills pass two's line
 buffer, which holds back pass one and finally ``s_axis_tready``.
 
 The throughput goal is 29.55 Mpixel/s, measured over whole rows in steady state,
-for ``W`` of 24 and more within a frame, and for frames back to back of ``W``
-of 40 and more or of 32 with ``H`` other than 10. Other frames run at the
-rates given in *NLM filter top-level microarchitecture*, section Throughput.
+for ``W`` of 24 and more, within a frame and for frames of one size back to
+back. Frames of ``W = 8`` and ``16`` run at the rates given in *NLM filter
+top-level microarchitecture*, section Throughput.
 
 Column bus
 ~~~~~~~~~~

@@ -92,7 +92,7 @@ about 4 s with Verilator on the RTL.
      - Four 32x16 frames back to back with random output stalls and two stalls of 1000 cycles, bit-exact. The input must be held for at least 100 cycles in a row during a long stall. Then ten 32x16 frames, the 64x32 frame and a 256x8 frame with 26 long stalls, each starting at a random column of an odd row and lasting ``9 W + 300`` to ``9 W + 400`` cycles, bit-exact. The run passes global row 256.
      - DR3
    * - ``+test=frames +seed=8``
-     - The seven frames of the ``frames`` case (256x8, 8x8, 256x8, 8x10, 16x8, 24x10, 8x8) back to back with a new set committed between frames, then the same frames in reverse order with a 3000-cycle output stall after the fourth beat. At least three frames must be in flight at once during the stall. The time from the first ``tuser`` to the last beat is printed for information. Then the ten frames of the ``mixed`` case, each of its own width and 8 or 10 rows high, some with a pass off, with short output stalls, a 4000-cycle stall three beats before the end of the first frame and a 2500-cycle stall in row 3 of the fourth. Four frames must be in flight at once.
+     - The seven frames of the ``frames`` case (256x8, 8x8, 256x8, 8x10, 16x8, 24x10, 8x8) back to back with a new set committed between frames, then the same frames in reverse order with a 3000-cycle output stall after the fourth beat. At least three frames must be in flight at once during the stall. The time from the first ``tuser`` to the last beat is printed for information. Then the ten frames of the ``mixed`` case, each of its own width and 8 or 10 rows high, some with a pass off, with short output stalls, a 4000-cycle stall three beats before the end of the first frame and a 2500-cycle stall in row 3 of the fourth. Four frames must be in flight at once. Then the ``back_to_back`` case: four frames of each of twelve sizes (32x10, 24x8, 24x10, 24x12, 24x64, 32x8, 32x12, 32x64, 40x8, 40x10, 256x8, 256x10), each size back to back with the source always valid and the sink always ready, bit-exact. The first output beats of frames two, three and four must lie exactly ``18 * W/2 * H/2`` cycles apart, and the group prints the cycles and the rate.
      - DR4, R2
    * - ``+test=resets +seed=9``
      - Each reset alone in mid-traffic, both together, a reset in every cycle of a configuration transfer, and accesses in the first cycle after each reset (see below).
@@ -196,11 +196,12 @@ reading given here.
   the number of frames in flight from above. It counts a frame from its
   ``tuser`` beat to its last output beat, and four such frames must be seen at
   once in the ``frames`` run.
-- The specification asks for no idle slot in steady state and lets frames
-  follow one another with no gap. We read this to include frame ends when the
-  source is always valid and the sink always ready, so from row 8 of one
-  256x16 frame to row 8 of the next must take exactly 4.5 cycles a pixel. The
-  0.05% margin is half of what one idle slot per pass and frame would cost.
+- The specification asks for no idle slot in steady state, frame ends of
+  frames of one size included. With the source always valid and the sink
+  always ready, from row 8 of one 256x16 frame to row 8 of the next must take
+  exactly 4.5 cycles a pixel. The 0.05% margin is half of what one idle slot
+  per pass and frame would cost. The ``frames`` run times the period of
+  smaller frames exactly.
 
 Running the bench
 -----------------
@@ -217,18 +218,13 @@ case files with one expected word changed, on a truncated case file and on a
 missing one. It was also run against a behavioural model of ``nlm_top`` with 14
 deliberate faults, each of which at least one run caught.
 
-Release 1.2 bench
------------------
+Format error checks
+-------------------
 
-Release 1.2's bench is ``eco/tb.patch``, which ``eco/run.sh source`` applies
-to a copy in ``build/nlm_top_eco/source/tb/``. It was written from the
-specification's format rules and the windows in *NLM filter interface*,
-section Format error report, apart from the RTL patch. It keeps the same
-twelve runs and every check of release 1.1, except one that the new
-register map changes: a write of all ones to ``STATUS`` now expects no
-``apb_pslverr``, and a write of 0xFFFFFFF7 expects it. The patched
-``run_bench.sh`` runs the patched RTL by default, with its build in
-``build/nlm_top_eco/source/bench`` (``BENCH_BUILD`` moves it).
+The checks of ``FORMAT_ERROR`` were written from the specification's format
+rules and the windows in *NLM filter interface*, section Format error report,
+apart from the RTL. A write of all ones to ``STATUS`` expects no
+``apb_pslverr``, and a write of 0xFFFFFFF7 expects it.
 
 The flag is checked against the specification in every run:
 
@@ -262,8 +258,8 @@ the stated one. The set edge is checked exactly (the third ``pclk`` edge)
 only when the handshake is idle, taken as no break or reset in the previous
 600 ns, and otherwise within the simulation bound of ``9 T_p + 6 T_c``. The
 interface does not say whether a clear acts at the end of its setup or its
-access phase, so the bench allows both. The twelve runs take about 5 s on
-the RTL, against 2.8 s for release 1.1's bench, and all pass from all-ones
+access phase, so the bench allows both. The twelve runs take about 9 s on
+the RTL (3 s of it the ``frames`` run), and all pass from all-ones
 and random start states as well. Release 1.1's RTL fails every new check.
 
 In the free windows the RTL behaves as follows (simulation, not a promise of
