@@ -14,58 +14,31 @@ filter physical design*.
 Status
 ------
 
-From release 1.3 the top handed off is the top with spares,
-``build/nlm_top_spares/final``: release 1.2's top with 37 clusters of spare
-cells in its base layers and no other change to its logic, registers, ports,
-pins or placement. ``make handoff`` writes its views into
-``build/handoff/nlm_top/`` with the spare list ``nlm_top.spares.txt`` (one
-line a cell: instance, cell, lower-left corner in um, cluster). Spares are
-described in *NLM filter physical design*, section Spare cells, with the way
-a metal-only change uses them. The release run of release 1.3 (record 023)
-built every level from a clean clone with one ``make signoff`` on commit
-030ad61, and the sign-off command gave ``SIGNOFF PASS`` for ``nlm_tile``,
-signed off with its own testbench, and for ``nlm_top_spares``. Releases
-1.1's and 1.2's final netlists and DEF rebuilt to their released
-checksums, and our own checks passed on the top with spares. The figures
-below are from that run.
+The top handed off is the top with spares, ``build/nlm_top_spares/final``:
+the routed top with 40 clusters of spare cells in its base layers,
+which change nothing in its logic, registers, ports, pins or placement.
+``make handoff`` writes its views into ``build/handoff/nlm_top/`` with the
+spare list ``nlm_top.spares.txt`` (one line a cell: instance, cell,
+lower-left corner in um, cluster). Spares are described in *NLM filter
+physical design*, section Spare cells, with the way a metal-only change uses
+them. In the run of record 026 (commit 46d1843) the sign-off command gave
+``SIGNOFF PASS`` for ``nlm_tile``, signed off with its own testbench, and for
+``nlm_top_spares``, and our own checks passed on the top with spares. The
+figures below are from that run.
 
-Up to release 1.3 the top handed off was release 1.2's: ``build/nlm_top_eco/final``, the
-format error ECO on release 1.1's routed top, beside the unchanged tile. The
-release run of release 1.2 (record 021) built the tile, release 1.1's top
-and the ECO from a clean clone with one ``make signoff`` on commit 3ff91b8,
-and the sign-off command gave ``SIGNOFF PASS`` for ``nlm_tile``, ``nlm_top``
-and ``nlm_top_eco``, also with its release bars. Our own checks passed on
-both tops' databases: flat timing in both modes at both corners, the clock
-tree across the hierarchy, hold buffers, utilization, channels and pin
-pairs, TopMetal2 spacing, antennas across the tiles' and memories' edges,
-scan shift and the four-state simulation. The hand-off views pass their
-checks. Each table below names the run record that its figures come from.
+Release 1.4 changes the block's timing at frame ends and nothing at its ports
+or registers: frames of one size back to back keep the period of
+``18 * W/2 * H/2`` cycles a frame from ``W = 24`` (record 025). The top is a new
+layout, so every cell's place, the clock tree, the spare
+clusters and the figures below differ from release 1.3's. Ports, pins,
+outline, supply grid and the tile are as before.
 
-Release 1.2 changes the block at its registers and nowhere else:
+Items outside the command's verdict stay open in ``signoff/pending``: the
+surviving mutants of the top, each argued unobservable at the ports, and the
+throughput at ``W = 8`` and ``16``.
 
-- ``STATUS`` bit 3 ``FORMAT_ERROR`` reports an input frame whose
-  ``s_axis_tlast`` or ``s_axis_tuser`` break the row format of its
-  descriptor (*NLM filter interface*, section Format error report). A write
-  to ``STATUS`` with bit 3 set clears it and returns no error.
-  ``s_axis_tlast`` is now read.
-- Eight flops are added, all scan flops with an asynchronous reset: the
-  report and pending flops and a two-stage synchronizer of the acknowledge
-  on ``clk`` (``u_stream_in``), and a two-stage synchronizer of the report,
-  the acknowledge flop and the flag on ``pclk`` (``u_apb_regs``). The two
-  new crossings are bounded by one period of the capturing clock, like
-  release 1.1's.
-- Scan chain 1 grows by four ``clk`` flops and chain 4 by four ``pclk``
-  flops.
-- Ports, pins, outline, supply grid, the tile and every released cell's
-  place are release 1.1's, but for one gate that the ECO's repair resized
-  and moved one row (record 021).
-
-One item stays open, outside the command's verdict: three surviving mutants
-of the top, each argued unobservable at the ports (records 014 and 017). The
-tile's own bench kills the three of the tile that release 1.2 listed.
-
-Hold buffers take 0.96% of the tile's cell area and 2.21% of the top's. The
-top's own logic fills 47.90% of its free rows with the spares and 46.74%
+Hold buffers take 0.96% of the tile's cell area and 1.95% of the top's. The
+top's own logic fills 48.31% of its free rows with the spares and 47.06%
 without them, against a target of 52%, the
 three channels are 9.6 um wide with all 684 pin pairs on one track, and
 TopMetal2 spacing passes. The clock-path slew check does not apply, since
@@ -153,21 +126,21 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.518 / 2.241 / 1.535 ns         0.100 ns       record 023
-``pclk``   20 ns     40 ns     0.805 / 0.513 / 0.348 ns         0.023 ns       record 023
+``clk``    7.518 ns  40 ns     3.625 / 2.318 / 1.592 ns         0.148 ns       record 026
+``pclk``   20 ns     40 ns     0.799 / 0.509 / 0.346 ns         0.020 ns       record 026
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the top with spares of record 023 measured ``clk`` from the
+our flat clock check on the top with spares of record 026 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
 ======  =================  =================  =================  =========  ==========
 corner  top's registers    tiles' registers   memories           insertion  skew
 ======  =================  =================  =================  =========  ==========
-slow    3.242 to 3.799 ns  3.457 to 3.789 ns  2.627 to 3.023 ns  3.799 ns   0.556 ns
-fast    1.402 to 1.680 ns  1.537 to 1.677 ns  1.154 to 1.354 ns  1.680 ns   0.279 ns
+slow    3.618 to 3.913 ns  3.540 to 3.903 ns  2.638 to 3.088 ns  3.913 ns   0.373 ns
+fast    1.574 to 1.765 ns  1.572 to 1.731 ns  1.161 to 1.402 ns  1.765 ns   0.193 ns
 ======  =================  =================  =================  =========  ==========
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew. The memories are
@@ -241,8 +214,7 @@ straight through, so that shifting never resets a register. These are the only
 two timed combinations, and a capture cycle has no SDC of its own. The
 memories' BIST ports are tied to 0 inside the block.
 
-Every flop of the logic is on a chain. The top's spare flops (release 1.3)
-are on none: their scan enable, scan input, data and clock pins are tied low
+Every flop of the logic is on a chain. The top's spare flops are on none: their scan enable, scan input, data and clock pins are tied low
 and their reset high, and a metal-only change that uses one puts it on a
 chain (*NLM filter physical design*, section Spare cells). Chain ``k`` of 0 to 3 runs on ``clk`` through chain
 ``k`` of each tile from ``u_tile0`` to ``u_tile3`` (1,029 or 1,030 flops in
@@ -251,16 +223,15 @@ each) and ends with a segment of the top's own flops.
 =====  ========  ==================================================  ======
 chain  clock     route                                               flops
 =====  ========  ==================================================  ======
-0      ``clk``   ``scan_in[0]``, four tiles, top, ``scan_out[0]``    4,849
-1      ``clk``   ``scan_in[1]``, four tiles, top, ``scan_out[1]``    4,854
-2      ``clk``   ``scan_in[2]``, four tiles, top, ``scan_out[2]``    4,849
-3      ``clk``   ``scan_in[3]``, four tiles, top, ``scan_out[3]``    4,854
+0      ``clk``   ``scan_in[0]``, four tiles, top, ``scan_out[0]``    4,852
+1      ``clk``   ``scan_in[1]``, four tiles, top, ``scan_out[1]``    4,852
+2      ``clk``   ``scan_in[2]``, four tiles, top, ``scan_out[2]``    4,852
+3      ``clk``   ``scan_in[3]``, four tiles, top, ``scan_out[3]``    4,857
 4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                103
 =====  ========  ==================================================  ======
 
-Our scan shift check on the top with spares of record 023 passed on all five
-chains, with the 74 spare flops off them as the spare list gives.
-Release 1.1's top has 4,850 flops on chain 1 and 99 on chain 4.
+Our scan shift check on the top with spares of record 026 passed on all five
+chains, with the 80 spare flops off them as the spare list gives.
 
 Port budgets
 ------------
@@ -289,7 +260,7 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of record 023, the top's from the top with
+routed and extracted databases of record 026, the top's from the top with
 spares:
 
 =========  ==================================================  =============
@@ -345,13 +316,13 @@ because the top passes ``rst_n`` from its port to the tiles through the
 reset bypass and times it with ``set_max_delay -ignore_clock_latency``. Used
 any other way that arc is pessimistic by the tile's insertion delay.
 
-The same command checks the views, on the top with spares (record 023). The tile's
+The same command checks the views, on the top with spares (record 026). The tile's
 LEF pins match its GDS (472 pins, 662 rectangles, signal pins on the
 tracks). The top, timed with
 the tile's Liberty views of each corner and mode, is compared with flat timing
 on the tile's netlist and SPEF under every instance, at all 1,680 tile pins
 (setup at slow, hold at fast). The limit is 0.05 ns of optimism at any pin.
-The views are pessimistic at nearly every pin, by up to 0.308 ns at slow
+The views are pessimistic at nearly every pin, by up to 0.315 ns at slow
 setup (on the return bus, which the top drives at about 0.1 ns, well inside
 the 0.25 ns at which the view is timed), and optimistic by 0.015 ns at most:
 
@@ -359,10 +330,10 @@ the 0.25 ns at which the view is timed), and optimistic by 0.015 ns at most:
 mode    corner  check  Liberty less flat (ns)    worst pin slack, Liberty /
                                                  flat (ns)
 ======  ======  =====  ========================  ===========================
-func    slow    setup  -0.308 to -0.001          2.552 / 2.817
-func    fast    hold   -0.049 to +0.015          0.125 / 0.141
-shift   slow    setup  -0.308 to -0.001          27.935 / 27.973
-shift   fast    hold   -0.049 to +0.015          0.125 / 0.141
+func    slow    setup  -0.315 to -0.014          2.058 / 2.308
+func    fast    hold   -0.052 to +0.015          0.169 / 0.185
+shift   slow    setup  -0.315 to -0.014          27.886 / 27.926
+shift   fast    hold   -0.052 to +0.015          0.169 / 0.185
 ======  ======  =====  ========================  ===========================
 
 In shift mode ``rst_n`` is left out of hold at both views, since the top's
@@ -371,26 +342,26 @@ SDC gives the port no hold check.
 Figures
 -------
 
-Timing on extracted parasitics, worst slack in ns, all from the release run
-of record 023 (commit 030ad61). The top column is the top with spares, and
-release 1.2's top is in record 021:
+Timing on extracted parasitics, worst slack in ns, all from the run of
+record 026 (commit 46d1843). The top column is the top with spares:
 
 ==================  ==========  ==========  ==========
 figure              tile        top         flat
 ==================  ==========  ==========  ==========
-setup, func, slow   +0.076      +0.078      +0.078
-hold, func, fast    +0.047      +0.051      +0.051
-setup, shift, slow  +0.119      +26.588     +26.588
-hold, shift, fast   +0.048      +0.051      +0.051
+setup, func, slow   +0.076      +0.015      +0.015
+hold, func, fast    +0.047      +0.063      +0.060
+setup, shift, slow  +0.119      +26.047     +26.047
+hold, shift, fast   +0.048      +0.063      +0.060
 ==================  ==========  ==========  ==========
 
 The top column times the tiles by their Liberty views, and the flat column by
-their netlists. The worst paths are the top's own (``s_axis_tvalid`` to a
-clock gate of the frame table, and a scan path into ``u_normalizer``), and
-the flat check counts port budgets from the same reference registers as
+their netlists. The worst paths are the top's own: from the period counter
+(``u_scheduler.phase[1]``) to the ring write mask of ``u_overlap_average``
+for setup, and a scan path in ``u_stream_out``'s output queue for hold. The
+flat check counts port budgets from the same reference registers as
 sign-off.
 
-Power at the workload (the bench's ``workload`` test, 587.8 us in ``func``) is
+Power at the workload (the bench's ``workload`` test, 587.9 us in ``func``) is
 an estimate, because it is taken at the typical corner only. The activity
 comes from a run without cell delays, so glitch power is left out. Each tile
 counts with the figure of the tile's own run.
@@ -398,11 +369,11 @@ counts with the figure of the tile's own run.
 ==========================================  =========  ==========
 part                                        power      run
 ==========================================  =========  ==========
-four tiles, 47.32 mW each                   189.28 mW  record 023
-seven memories                              5.51 mW    record 023
-top's own cells (clock 13.34, registers     30.38 mW   record 023
-12.35, logic 4.69 mW)
-block                                       225.16 mW  record 023
+four tiles, 47.32 mW each                   189.28 mW  record 026
+seven memories                              5.51 mW    record 026
+top's own cells (clock 13.64, registers     30.83 mW   record 026
+12.53, logic 4.66 mW)
+block                                       225.61 mW  record 026
 ==========================================  =========  ==========
 
 The tile's figure comes from the tile bench's workload, which fills every
@@ -418,9 +389,9 @@ is 1.5%.
 =========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
 =========================  ================  ================  ==========
-tile, its Metal5 pins      0.062% (0.75 mV)  0.056% (0.67 mV)  record 023
-top, its TopMetal2 straps  0.135% (1.61 mV)  0.134% (1.60 mV)  record 023
-sum                        0.197% (2.36 mV)  0.189% (2.27 mV)
+tile, its Metal5 pins      0.062% (0.75 mV)  0.056% (0.67 mV)  record 026
+top, its TopMetal2 straps  0.156% (1.87 mV)  0.134% (1.61 mV)  record 026
+sum                        0.218% (2.62 mV)  0.190% (2.28 mV)
 =========================  ================  ================  ==========
 
 Not checked
@@ -437,5 +408,5 @@ are not checked or not yet measured:
   timing across the hierarchy
 * metal density, which neither level's DRC run checks
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 023)
+  record 026)
 * antennas of nets that the chip adds to the block's pins

@@ -904,7 +904,10 @@ also buffers every net that drove a tile input above the views' 0.25 ns and
 carries the memory-input diodes, and signs off with +0.009 ns of setup and
 +0.052 ns of hold, skew 0.557 ns and insertion 3.798 ns. Release 1.2's ECO
 top (record 021) signs off with +0.079 ns of setup and +0.055 ns of hold,
-with the same skew and insertion.
+with the same skew and insertion. Release 1.4's top, laid out anew from the
+repaired RTL (record 026), signs off with its spares at +0.015 ns of setup
+and +0.063 ns of hold, with skew 0.373 ns and insertion 3.913 ns across the
+hierarchy at slow.
 
 Repair sometimes strings dozens of ``rebuffer`` cells in a row on one path
 (33 in a row, 3.8 ns, on the normalizer's divider in one run). The detail

@@ -659,12 +659,11 @@ Where the checks run
 Results
 -------
 
-All figures come from the release run of record 023, which built every
-level from a clean clone and ran the sign-off command and our own checks on
-the tile, with its own bench, and on the top with spares, whose RTL and
-bench are release 1.2's patched copies. The four-state rows of the tile are
-from record 020, since ``make signoff`` runs that check on the top with the
-tile's netlist inside it.
+All figures come from the run of record 026, which built every level from
+an empty build folder and ran the sign-off command and our own checks on the
+tile, with its own bench, and on the top with spares. The four-state rows of
+the tile are from record 020, since ``make signoff`` runs that check on the
+top with the tile's netlist inside it.
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +680,11 @@ tile's netlist inside it.
    * - coverage, lines / branches
      - CI, sign-off
      - 100% / 100%
-     - 99.77% / 99.18%
+     - 99.77% / 99.19%
    * - mutants, all / control
      - CI, sign-off
      - 100% / 100% (30 and 20 caught)
-     - 100% / 85%
+     - 100% / 90%
    * - gate-level simulation
      - sign-off
      - both netlists pass, 16 of 16 runs
@@ -717,18 +716,18 @@ tile's netlist inside it.
    * - scan shift
      - CI (tile), sign-off (top)
      - pass, four chains of 1,029 to 1,030 flops (placed tile)
-     - pass, chains of 4,849, 4,854, 4,849 and 4,854 flops and 103 on
-       ``pclk``, 74 spare flops off chain as listed
+     - pass, chains of 4,852, 4,852, 4,852 and 4,857 flops and 103 on
+       ``pclk``, 80 spare flops off chain as listed
    * - flat timing
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, setup +0.078 ns at slow, hold
-       +0.051 ns at fast
+     - pass in ``func`` and ``shift``, setup +0.015 ns at slow, hold
+       +0.060 ns at fast
    * - clock tree across the hierarchy
      - sign-off
      - in the flat top
-     - pass in ``func`` and ``shift``, skew 0.556 ns and insertion 3.799 ns
-       at slow, skew 0.279 ns and insertion 1.680 ns at fast
+     - pass in ``func`` and ``shift``, skew 0.373 ns and insertion 3.913 ns
+       at slow, skew 0.193 ns and insertion 1.765 ns at fast
    * - antennas across tile and memory edges (strict deck)
      - sign-off
      - in the top's GDS
@@ -739,8 +738,8 @@ tile's netlist inside it.
      - no view of the top
    * - hand-off Liberty against flat
      - handoff
-     - pass in ``func`` and ``shift``, Liberty less flat -0.308 to -0.001 ns
-       at slow setup and -0.049 to +0.015 ns at fast hold, at the top with
+     - pass in ``func`` and ``shift``, Liberty less flat -0.315 to -0.014 ns
+       at slow setup and -0.052 to +0.015 ns at fast hold, at the top with
        spares
      - no view of the top
 
@@ -748,12 +747,11 @@ tile's netlist inside it.
 ``make handoff``.
 
 The tile and the top with spares pass every check of the sign-off command in
-the run that recorded the figures (record 023), and again with the release
-bars. The tile reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top with spares
-+0.078 ns and +0.051 ns, with no antenna net, DRC marker or electrical miss
-at either level. Every one of our checks passes. Release 1.1's top (record
-020) and release 1.2's ECO top (record 021) passed every check of the
-command in their own releases.
+the run of record 026. The tile reads setup +0.076 ns at slow and hold +0.047 ns at fast, the top with spares
++0.015 ns and +0.063 ns. Every one of our checks passes. The release bars
+(``make release``) were not run on these databases. Earlier tops passed
+every check of the command in their own releases (records 020, 021 and
+023).
 
 Not verified
 ------------

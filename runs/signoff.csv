@@ -43,16 +43,16 @@ nlm_top_eco,timed_endpoints,15750
 nlm_top_eco,wire_length_um,1.52995e+06
 nlm_top_spares,bench_cycles,12092
 nlm_top_spares,bench_mpixels_per_s,29.56
-nlm_top_spares,cell_area_um2,401202
+nlm_top_spares,cell_area_um2,404631
 nlm_top_spares,core_area_um2,5.04434e+06
 nlm_top_spares,die_area_um2,5.1295e+06
-nlm_top_spares,excepted_endpoints,1194
+nlm_top_spares,excepted_endpoints,1204
 nlm_top_spares,exceptions,18
-nlm_top_spares,hold_slack_ns,0.051048
+nlm_top_spares,hold_slack_ns,0.06317
 nlm_top_spares,max_delays_ns,67.518
 nlm_top_spares,period_ns,7.518
-nlm_top_spares,power_mw,225.163
-nlm_top_spares,setup_slack_ns,0.077682
-nlm_top_spares,synth_cells,15296
-nlm_top_spares,timed_endpoints,15750
-nlm_top_spares,wire_length_um,1.53851e+06
+nlm_top_spares,power_mw,225.614
+nlm_top_spares,setup_slack_ns,0.015151
+nlm_top_spares,synth_cells,15464
+nlm_top_spares,timed_endpoints,15790
+nlm_top_spares,wire_length_um,1.60426e+06
