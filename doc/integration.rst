@@ -77,7 +77,7 @@ The west edge runs from the south up: ``scan_in[0]`` to ``[4]``,
 (y = 44.94 um), ``presetn``, ``pclk`` (y = 49.14 um), ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Positions are those of the
-routed top of record 020, which the ECO of record 021 keeps.
+routed top of record 026, the same as in every release before.
 
 Supply grid
 -----------
@@ -152,8 +152,8 @@ physical design*, section Clocks).
 
 Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.532 /
 0.976 / 0.666 ns at slow / typ / fast, and their arrivals spread over
-0.265 ns at most (records 019 to 021, the same tile). The tile's Liberty
-views of record 021, timed with the slew of the top's tile clock buffers at
+0.265 ns at most (records 019 to 026, the same tile). The tile's Liberty
+views of record 026, timed with the slew of the top's tile clock buffers at
 ``clk``, carry these clock tree paths on ``clk`` (rise / fall):
 
 ======  ===================  ===================
