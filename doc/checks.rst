@@ -206,13 +206,13 @@ nlm_top         ``8_detail_place``  fail                               4 s
 nlm_top         ``13_final``        pass, chains of 4849, 4850, 4849,  n/a
                                     4854 and 99 flops (release 1.1,
                                     records 017 and 019)
-nlm_top_spares  ``final``           pass, chains of 4852, 4852, 4852,  163 s
+nlm_top_spares  ``final``           pass, chains of 4852, 4852, 4852,  197 s
                                     4857 and 103 flops, with 80 spare
-                                    flops off the chains (record 026)
-nlm_top_spares  self-test           pass (record 026)                  388 s
+                                    flops off the chains (record 027)
+nlm_top_spares  self-test           pass (record 027)                  532 s
 ==============  ==================  =================================  ========
 
-The spares top of record 026 has 720 spare cells in 40 clusters, 80 of them
+The spares top of record 027 has 720 spare cells in 40 clusters, 80 of them
 flops. The floorplan check passes on it with the same 80 spare flops and
 chains of 736, 736, 736, 737 and 103 own flops. Before the database existed, both checks were
 also tried on a copy of ``nlm_top_eco`` with 3 spare flops, 6 spare gates and 4

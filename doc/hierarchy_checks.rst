@@ -238,7 +238,7 @@ target is judged on the figure with them. The list must name exactly the spare
 cells of the database, or the check misses, and a line that does not parse
 stops it. ``nlm_top_spares`` reads 48.31% with its 720 spare cells (10,524
 um2) and 47.06% without them, which is the routed top's own figure (record
-026).
+027).
 
 Seen to fail on the fixtures: a tile at 64.94%, a top at 60.96%, a top at
 54.85% with its spare cells (49.77% without), and a spare list without one of

@@ -21,10 +21,11 @@ which change nothing in its logic, registers, ports, pins or placement.
 spare list ``nlm_top.spares.txt`` (one line a cell: instance, cell,
 lower-left corner in um, cluster). Spares are described in *NLM filter
 physical design*, section Spare cells, with the way a metal-only change uses
-them. In the run of record 026 (commit 46d1843) the sign-off command gave
-``SIGNOFF PASS`` for ``nlm_tile``, signed off with its own testbench, and for
-``nlm_top_spares``, and our own checks passed on the top with spares. The
-figures below are from that run.
+them. In the run of record 027, one ``make signoff`` from a clean clone of
+commit 7580ed6, the sign-off command gave ``SIGNOFF PASS`` for
+``nlm_tile``, signed off with its own testbench, and for ``nlm_top_spares``,
+and our own checks passed on the top with spares. The figures below are
+from that run.
 
 Release 1.4 changes the block's timing at frame ends and nothing at its ports
 or registers: frames of one size back to back keep the period of
@@ -77,7 +78,7 @@ The west edge runs from the south up: ``scan_in[0]`` to ``[4]``,
 (y = 44.94 um), ``presetn``, ``pclk`` (y = 49.14 um), ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. Positions are those of the
-routed top of record 026, the same as in every release before.
+routed top of record 027, the same as in every release before.
 
 Supply grid
 -----------
@@ -126,13 +127,13 @@ same insertion delay, or the difference must come out of the budgets.
 clock      func      shift     mean arrival at the top's        port register  run
            period    period    registers, slow / typ / fast     off the mean
 =========  ========  ========  ===============================  =============  ==========
-``clk``    7.518 ns  40 ns     3.625 / 2.318 / 1.592 ns         0.148 ns       record 026
-``pclk``   20 ns     40 ns     0.799 / 0.509 / 0.346 ns         0.020 ns       record 026
+``clk``    7.518 ns  40 ns     3.625 / 2.318 / 1.592 ns         0.148 ns       record 027
+``pclk``   20 ns     40 ns     0.799 / 0.509 / 0.346 ns         0.020 ns       record 027
 =========  ========  ========  ===============================  =============  ==========
 
 The port register column gives the one furthest from the mean at slow, with
 limits of 0.5 ns for ``clk`` and 0.6 ns for ``pclk``. Across the hierarchy,
-our flat clock check on the top with spares of record 026 measured ``clk`` from the
+our flat clock check on the top with spares of record 027 measured ``clk`` from the
 port to each register, with the port's driving cell and the late derate. The
 figures are the same in ``func`` and ``shift``:
 
@@ -152,8 +153,8 @@ physical design*, section Clocks).
 
 Inside a tile, from its ``clk`` pin, the registers' mean arrival is 1.532 /
 0.976 / 0.666 ns at slow / typ / fast, and their arrivals spread over
-0.265 ns at most (records 019 to 026, the same tile). The tile's Liberty
-views of record 026, timed with the slew of the top's tile clock buffers at
+0.265 ns at most (records 019 to 027, the same tile). The tile's Liberty
+views of record 027, timed with the slew of the top's tile clock buffers at
 ``clk``, carry these clock tree paths on ``clk`` (rise / fall):
 
 ======  ===================  ===================
@@ -230,7 +231,7 @@ chain  clock     route                                               flops
 4      ``pclk``  ``scan_in[4]``, top, ``scan_out[4]``                103
 =====  ========  ==================================================  ======
 
-Our scan shift check on the top with spares of record 026 passed on all five
+Our scan shift check on the top with spares of record 027 passed on all five
 chains, with the 80 spare flops off them as the spare list gives.
 
 Port budgets
@@ -260,7 +261,7 @@ Timing views
 ------------
 
 ``make handoff`` writes these views into ``build/handoff/``, all from the
-routed and extracted databases of record 026, the top's from the top with
+routed and extracted databases of record 027, the top's from the top with
 spares:
 
 =========  ==================================================  =============
@@ -316,7 +317,7 @@ because the top passes ``rst_n`` from its port to the tiles through the
 reset bypass and times it with ``set_max_delay -ignore_clock_latency``. Used
 any other way that arc is pessimistic by the tile's insertion delay.
 
-The same command checks the views, on the top with spares (record 026). The tile's
+The same command checks the views, on the top with spares (record 027). The tile's
 LEF pins match its GDS (472 pins, 662 rectangles, signal pins on the
 tracks). The top, timed with
 the tile's Liberty views of each corner and mode, is compared with flat timing
@@ -343,7 +344,7 @@ Figures
 -------
 
 Timing on extracted parasitics, worst slack in ns, all from the run of
-record 026 (commit 46d1843). The top column is the top with spares:
+record 027 (commit 7580ed6). The top column is the top with spares:
 
 ==================  ==========  ==========  ==========
 figure              tile        top         flat
@@ -369,11 +370,11 @@ counts with the figure of the tile's own run.
 ==========================================  =========  ==========
 part                                        power      run
 ==========================================  =========  ==========
-four tiles, 47.32 mW each                   189.28 mW  record 026
-seven memories                              5.51 mW    record 026
-top's own cells (clock 13.64, registers     30.83 mW   record 026
+four tiles, 47.32 mW each                   189.28 mW  record 027
+seven memories                              5.51 mW    record 027
+top's own cells (clock 13.64, registers     30.83 mW   record 027
 12.53, logic 4.66 mW)
-block                                       225.61 mW  record 026
+block                                       225.61 mW  record 027
 ==========================================  =========  ==========
 
 The tile's figure comes from the tile bench's workload, which fills every
@@ -389,8 +390,8 @@ is 1.5%.
 =========================  ================  ================  ==========
 level, fed at              ``VDD``           ``VSS``           run
 =========================  ================  ================  ==========
-tile, its Metal5 pins      0.062% (0.75 mV)  0.056% (0.67 mV)  record 026
-top, its TopMetal2 straps  0.156% (1.87 mV)  0.134% (1.61 mV)  record 026
+tile, its Metal5 pins      0.062% (0.75 mV)  0.056% (0.67 mV)  record 027
+top, its TopMetal2 straps  0.156% (1.87 mV)  0.134% (1.61 mV)  record 027
 sum                        0.218% (2.62 mV)  0.190% (2.28 mV)
 =========================  ================  ================  ==========
 
@@ -408,5 +409,5 @@ are not checked or not yet measured:
   timing across the hierarchy
 * metal density, which neither level's DRC run checks
 * TM2.bR against the chip's own straps (our check passed on the block alone,
-  record 026)
+  record 027)
 * antennas of nets that the chip adds to the block's pins

@@ -840,7 +840,7 @@ SPEF and GDS are written to ``build/nlm_top_spares``, with the spare list
 plan allows one repair round of at most 10 cells, counted apart from the
 spares, should the new wires cost a released path its slack. The script has
 none, since none was needed: on OpenROAD's own extraction setup goes from
-+0.025 to +0.015 ns and hold from +0.066 to +0.063 ns (record 026).
++0.025 to +0.015 ns and hold from +0.066 to +0.063 ns (record 027).
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -905,7 +905,7 @@ carries the memory-input diodes, and signs off with +0.009 ns of setup and
 +0.052 ns of hold, skew 0.557 ns and insertion 3.798 ns. Release 1.2's ECO
 top (record 021) signs off with +0.079 ns of setup and +0.055 ns of hold,
 with the same skew and insertion. Release 1.4's top, laid out anew from the
-repaired RTL (record 026), signs off with its spares at +0.015 ns of setup
+repaired RTL (record 027), signs off with its spares at +0.015 ns of setup
 and +0.063 ns of hold, with skew 0.373 ns and insertion 3.913 ns across the
 hierarchy at slow.
 
